@@ -1,0 +1,135 @@
+=====================================
+Riverview DDC: ports and registers
+=====================================
+
+This is what integration and verification see of the block. The arithmetic
+and the release rules behind it are in the plan (Riverview DDC: the plan).
+Every port is synchronous to the clock named in its row, sampled or launched
+on the rising edge.
+
+Ports
+=====
+
+================== ====== ======== ========= =============================================
+ Port               Dir    Width    Clock     Meaning
+================== ====== ======== ========= =============================================
+ clk_dsp            in     1                  data path clock, 941 ps
+ dsp_rst_n          in     1        async     clk_dsp domain reset, active low
+ link_data          in     24       clk_dsp   I in 23:12, Q in 11:0, two's complement
+ link_valid         in     1        clk_dsp   link_data holds a sample
+ link_resync        out    1        clk_dsp   high while clk_dsp is in reset or RESYNC is set
+ frame_strobe       in     1        clk_dsp   one-cycle frame pulse
+ m_axis_tdata       out    64       clk_dsp   two samples, earlier in 31:0
+ m_axis_tvalid      out    1        clk_dsp
+ m_axis_tready      in     1        clk_dsp
+ m_axis_tdest       out    2        clk_dsp   carrier number
+ m_axis_tuser       out    1        clk_dsp   first beat of a slot
+ m_axis_tlast       out    1        clk_dsp   last beat of a slot
+ pclk               in     1                  APB clock, 10 ns
+ presetn            in     1        async     pclk domain reset, active low
+ apb_paddr          in     12       pclk
+ apb_psel           in     1        pclk
+ apb_penable        in     1        pclk
+ apb_pwrite         in     1        pclk
+ apb_pwdata         in     32       pclk
+ apb_prdata         out    32       pclk      valid in the cycle PREADY is high
+ apb_pready         out    1        pclk
+ apb_pslverr        out    1        pclk      valid in the cycle PREADY is high
+ scan_en            in     1                  0 in func mode
+ test_mode          in     1                  0 in func mode
+ scan_in            in     8                  chains 0 to 6 on clk_dsp, 7 on pclk
+ scan_out           out    8                  tied low in the RTL, driven by the chains
+================== ====== ======== ========= =============================================
+
+Each sample word is {Q[15:0], I[15:0]}. A beat carries two consecutive
+samples of one carrier, the earlier in ``m_axis_tdata[31:0]``.
+
+Register map
+============
+
+Addresses are byte addresses on ``apb_paddr``. Every register is 32 bits,
+reserved bits read 0 and ignore writes, and ``apb_paddr[1:0]`` must be 0.
+Carrier c (0 to 3) has its registers at 0x100 + 0x20 * c.
+
+========== ================= ======= ========= ==========================================
+ Address    Register          Side    Reset     Fields
+========== ================= ======= ========= ==========================================
+ 0x000      ID                pclk    0x0DDC0104 RO: 31:8 block code 0x0DDC01, 7:0 carriers
+ 0x004      BRIDGE_STATUS     pclk    0x1       RO: 0 DSP_IN_RESET
+ 0x010      LINK_CTRL         dsp     0x0       RW: 0 RESYNC
+ +0x00      CTRL              dsp     0x0       RW: 0 ENABLE
+ +0x04      DECIM             dsp     0x0       RW: 1:0 (0: 8, 1: 16, 2: 32)
+ +0x08      NCO_FREQ          dsp     0x0       RW: 31:0 phase step per sample
+ +0x0C      RELEASE_OFFSET    dsp     0x10      RW: 14:0 cycles, at least 4
+ +0x10      SLOT_PERIOD       dsp     0x1000    RW: 14:0 cycles, at least 16
+ +0x14      STATUS            dsp     0x0       W1C: 0 OVERFLOW, 1 LATE, 2 MISSED
+========== ================= ======= ========= ==========================================
+
+DSP_IN_RESET is the clk_dsp reset as seen through its synchronizer on pclk.
+It reads 1 from ``presetn`` until the clk_dsp reset has been seen to end.
+
+A read of a RW register returns the value last written, whether or not it has
+taken effect yet. DECIM takes effect at the next enable, RELEASE_OFFSET and
+SLOT_PERIOD at the next strobe, NCO_FREQ at the next phase step, and ENABLE
+and RESYNC at once.
+
+Error responses
+===============
+
+PSLVERR is high, and nothing changes, for:
+
+- an address that is not in the map, including the registers of carrier 4 and
+  above, or with ``apb_paddr[1:0]`` not 0;
+- a write to ID or BRIDGE_STATUS (answered with no wait state);
+- a write of DECIM 3, of RELEASE_OFFSET below 4, or of SLOT_PERIOD below 16;
+- any access to a clk_dsp register while the clk_dsp domain is in reset.
+
+Read data is 0 with an error.
+
+APB timing
+==========
+
+The slave follows APB3. ID and BRIDGE_STATUS complete in the first ACCESS
+cycle. A clk_dsp register takes about 5 pclk cycles through the bridge, and
+PREADY is low until then. The slave takes an access from the SETUP cycle, or
+from the first ACCESS cycle if it missed SETUP. PREADY is low in every cycle
+in which the pclk reset copy is asserted, which lasts 3 pclk cycles after
+``presetn`` rises, and an access then waits.
+
+Collisions
+==========
+
+Only one APB access is in flight at a time, so APB writes never meet each
+other. They can meet the hardware in these places, with these outcomes:
+
+===================================== =============================================
+ Case                                  Outcome
+===================================== =============================================
+ STATUS write of 1 in the cycle a      The bit stays set.
+ status event sets the same bit
+ CTRL write of 0 while a released      The slot is sent to its TLAST beat. The
+ slot is being sent                    front end stops at once.
+ CTRL write of 1 while the previous    The front end clears and restarts. The read
+ slot is still being sent              side finishes the old slot first.
+ NCO_FREQ write during a sample        The new step applies from the next phase
+                                       step after the write, which the bench only
+                                       does while link_valid is low.
+ RELEASE_OFFSET or SLOT_PERIOD write   The strobe takes the value that the
+ in the cycle a strobe arrives         register held before the write.
+ Strobe and release point together     See the plan, Release points: a point up to
+                                       s + 2 still happens.
+ clk_dsp reset during a bridged access The access ends with PSLVERR and no effect,
+                                       or, if it was performed before the reset,
+                                       with its normal response. It never acts
+                                       twice.
+ presetn during a bridged access       The pclk side abandons it. The clk_dsp side
+                                       may still perform it once.
+===================================== =============================================
+
+Resets
+======
+
+Each reset is asserted low for at least 4 pclk cycles (40 ns), with both
+clocks running. The first APB access may start in the first pclk cycle after
+``presetn`` rises, and waits until the reset copy has ended. Link samples and
+the strobe are ignored while clk_dsp is in reset, and TVALID is low.

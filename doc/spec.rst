@@ -1,0 +1,396 @@
+=========================
+Riverview DDC: the plan
+=========================
+
+The DDC is the carrier-aggregation sample demultiplexer of the modem. It takes
+the wideband I/Q stream of one RFIC link, moves each component carrier to zero
+frequency, decimates it to its output rate, and holds its samples until that
+carrier's release point in the frame, when they leave as one slot on an
+AXI4-Stream port. It is one flat ASAP7 hard macro, top module and sign-off
+level both named ``ddc``. The modem places two instances of the same GDS, one
+for each link, so nothing in the layout depends on the instance.
+
+This document is the specification. The ports and registers, and everything
+that can be seen at them, are given in Riverview DDC: ports and registers.
+The bit-exact reference model in Python follows this document, and where the
+two disagree this document wins.
+
+Sizes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Notes
+   * - ``NUM_CARRIERS``
+     - 4
+     - Full load is four carriers decimating by 8, so 3 cannot carry it.
+       Five needs ten SRAMs, which do not fit two columns of the outline.
+   * - clk_dsp
+     - 941 ps (1.0625 GHz)
+     - SS, 0.63 V, 100 C, 5% OCV
+   * - pclk
+     - 10 ns
+     - asynchronous to clk_dsp
+   * - Link sample rate
+     - 983.04 MS/s average
+     - 92.5% of clk_dsp cycles; valid cycles may come back to back
+   * - SRAMs
+     - 8 x ``fakeram_256x64``
+     - two per carrier, 16.72 x 42.0 um each
+
+Data path
+=========
+
+Each carrier is a chain of units, all in the clk_dsp domain. Samples move
+through the chain with a valid flag, and every register of a stage is loaded
+exactly once for each sample of that stage, so the arithmetic below is stated
+on sample sequences and is independent of cycle timing. Sample index n counts
+the carrier's input samples from 0, starting with the first valid link sample
+accepted after the carrier's enable clear. All state starts at zero.
+
+Link sample
+-----------
+
+``link_data[23:12]`` is I and ``link_data[11:0]`` is Q, both 12-bit two's
+complement. A carrier takes the sample when ``link_valid`` is high and the
+carrier is enabled and not clearing. A disabled carrier's copy of the sample
+register is not loaded, so its multipliers see no toggling.
+
+NCO and quarter-wave table
+--------------------------
+
+The phase accumulator is 32 bits wide. Sample n is mixed with phase
+``phi[n]``, where ``phi[0] = 0`` and ``phi[n+1] = (phi[n] + F) mod 2**32``, F
+being NCO_FREQ. The table index is ``p = phi[31:22]`` (10 bits), quadrant
+``q = p[9:8]`` and ``k = p[7:0]``. The table holds 256 entries of 12 bits:
+
+``T[k] = round(2047 * sin(2 * pi * (k + 0.5) / 1024))``, rounded to the nearest
+integer (no entry is exactly half way).
+
+Sine S and cosine C are then:
+
+====== ============ ============
+ q      S            C
+====== ============ ============
+ 0      T[k]         T[255-k]
+ 1      T[255-k]     -T[k]
+ 2      -T[k]        -T[255-k]
+ 3      -T[255-k]    T[k]
+====== ============ ============
+
+The half-entry offset makes the four quadrants exact mirror images, so no
+entry for 90 degrees is needed and both outputs lie in -2047 to 2047.
+
+A write of NCO_FREQ takes effect on the phase step after the write is
+performed in the clk_dsp domain. The phase is continuous across the change.
+The testbench changes NCO_FREQ only while ``link_valid`` is low, so that the
+first sample to use the new step is known.
+
+Mixer
+-----
+
+The mixer multiplies by exp(-j phi), which moves a carrier at +F/2**32 of the
+sample rate to zero:
+
+| ``Im = floor((I*C + Q*S + 128) / 256)``
+| ``Qm = floor((Q*C - I*S + 128) / 256)``
+
+This is rounding half up from 24 to 16 bits. The sums lie within
++-8,384,512, so Im and Qm always fit 16 bits and no saturation is needed.
+
+CIC decimator
+-------------
+
+Order 4, differential delay 1, rate change R = 2, 4 or 8 from DECIM. The four
+integrators are 28 bits wide and wrap modulo 2**28. All four are loaded
+together on each sample, each from the old value of the one before:
+
+| ``I1[n] = I1[n-1] + u[n]``
+| ``I2[n] = I2[n-1] + I1[n-1]``
+| ``I3[n] = I3[n-1] + I2[n-1]``
+| ``I4[n] = I4[n-1] + I3[n-1]``
+
+with u the mixer output and every value at n = -1 equal to zero. The
+decimated sequence is ``w[m] = I4[m*R + R - 1]``. The four combs then form
+``c1[m] = w[m] - w[m-1]`` and ``ck[m] = c(k-1)[m] - c(k-1)[m-1]`` for k = 2 to
+4, again modulo 2**28 and with w[-1] and the combs' earlier values zero. The
+hardware may pipeline the combs over several cycles, but it must give this
+sequence. The gain R**4 is taken out by an arithmetic shift that keeps two
+fraction bits:
+
+``v[m] = floor(c4[m] / 2**(4*log2(R) - 2))``, an 18-bit value.
+
+c4 is read as a signed 28-bit number. v always lies in -2**17 to 2**17 - 1.
+
+Halfband filters
+----------------
+
+HB1 has 11 taps and HB2 has 23, both halfband designs with 18-bit
+coefficients scaled by 2**17. Taps at an even distance from the centre are
+zero, apart from the centre tap itself, which is 0.5 (65536). The others are
+symmetric:
+
+====== ============ ============
+ Tap    HB1          HB2
+====== ============ ============
+ c      65536        65536
+ c+-1   39113        41650
+ c+-3   -7618        -12645
+ c+-5   1273         6370
+ c+-7                -3446
+ c+-9                1784
+ c+-11               -945
+====== ============ ============
+
+In each filter, the coefficients other than the centre sum to 65536, so the
+gain at zero frequency is exactly 1. HB1 passes 0 to 0.1 of its input rate
+within 0.01 dB and stops 0.4 to 0.5 by 62 dB. HB2 passes 0 to 0.2 within
+0.1 dB and stops 0.3 to 0.5 by 39 dB.
+
+With x the filter's input sequence (x[j] = 0 for j < 0) and h[0..L-1] the
+taps, a filter forms an output for each odd input index n = 1, 3, 5 and so on:
+
+``A[n] = sum over j of h[j] * x[n - j]``
+
+HB1 takes v and gives ``y1 = sat18(floor((A + 2**16) / 2**17))``, where sat18
+clips to -2**17 and 2**17 - 1. HB2 takes y1 and passes its sum A2 at full
+precision to the rounding stage. We use one multiplier per component per
+filter, with the symmetric pairs added first. HB1 has at least four cycles
+for each output and three products. HB2 has at least eight and six products.
+
+Rounding and saturation
+-----------------------
+
+A2 carries 19 fraction bits (two from the CIC and 17 from the coefficients).
+The output is ``sat16(round_half_even(A2 / 2**19))``, where sat16 clips to
+-32768 and 32767. Half-even means that a value exactly half way goes to the
+even integer.
+
+Rates
+-----
+
+============== =============== =================== ===================
+ DECIM          CIC R           Total decimation    Output rate
+============== =============== =================== ===================
+ 0              2               8                   122.88 MS/s
+ 1              4               16                  61.44 MS/s
+ 2              8               32                  30.72 MS/s
+============== =============== =================== ===================
+
+The first output sample after an enable is the HB2 output for its input
+index 1, which depends on link samples 0 to 8R - 1. The output sequence is
+taken from the start, with no samples skipped for filter settling.
+
+Buffers and release
+===================
+
+Pairing and banks
+-----------------
+
+Each output sample is a 32-bit word with I in bits 15:0 and Q in bits 31:16.
+The slot buffer pairs two samples into one 64-bit SRAM word, the earlier in
+bits 31:0. Each carrier owns two ``fakeram_256x64`` banks. One is written
+while the other is read, so a bank holds a slot of up to 256 words (512
+samples), and the carrier holds 1,024 samples. An SRAM is clocked only in a
+cycle that accesses it, through its own clock gate, because a free-running
+SRAM clock costs about 2.9 mW per macro in its Liberty view.
+
+Release points
+--------------
+
+``frame_strobe`` is a one-cycle pulse. Let s be the cycle in which it is high
+at the pin, and O and P the carrier's RELEASE_OFFSET and SLOT_PERIOD, taken at
+that strobe. The carrier's release points are
+
+``r[k] = s + O + k * P`` for k = 0, 1, 2 and so on,
+
+until the next strobe starts a new sequence. O is at least 4 and P at least
+16 (smaller values are refused at the register). O may be set above P, in
+which case the first release comes at s + O all the same.
+
+A strobe in cycle s' cancels the release points of the earlier sequence from
+cycle s' + 3 on. Points up to s' + 2 still happen, because by then they have
+already been decided. So in normal use, with the strobe period a whole number
+of slot periods, the strobe itself does not disturb the slots. A strobe at any
+other time stretches or shortens the slot that is being written: that slot
+simply runs until the new sequence's first release point at s' + O. If it
+fills its bank first, later samples are dropped and counted as OVERFLOW.
+
+Strobes are ignored while a carrier is disabled. After an enable, the carrier
+writes samples into its first bank, and the first strobe starts its release
+sequence.
+
+At a release point the banks swap: the bank just written becomes the slot to
+send, and the other bank becomes the write bank, starting at word 0. A sample
+that is still waiting for its pair stays in the pairing register and is
+written into the new bank. The slot's length is the number of words written.
+An empty slot sends nothing.
+
+Release latency
+---------------
+
+The first read of a slot is issued in its release point r. The SRAM returns
+the word in r + 1 straight into the carrier's 4-word output FIFO, the FIFO
+head passes the arbiter into the AXI port register at the end of r + 2, and
+TVALID is high in r + 3. This holds whenever TREADY is high and no other
+carrier's slot is being sent. The requirement is at most 5 cycles, so there
+are two cycles of margin, and no other register may be put on this path.
+
+Output arbiter
+--------------
+
+A slot leaves as one packet: TDEST is the carrier number, TUSER is high on
+its first beat and TLAST on its last. The arbiter grants whole slots, round
+robin among the carriers that have a released slot with a word at their FIFO
+head, starting after the carrier that sent last. Beats of different carriers
+never interleave. The port register doubles as the main stage of a skid
+buffer, so TREADY loads only that buffer's control. TVALID, once high, stays
+high with TDATA, TDEST, TUSER and TLAST unchanged until TREADY is high.
+
+Status counts
+-------------
+
+Three cases set sticky STATUS bits of the carrier.
+
+- LATE: a release point comes while the read bank still has words that have
+  not been read from the SRAM. The release is deferred to the cycle after the
+  bank's last read, and then happens as above, with r taken as that cycle.
+  A second release point that comes while one is deferred merges with it.
+- OVERFLOW: an output sample arrives while the write bank holds 256 words.
+  The sample is dropped. The pairing register is empty then, so no half word
+  is left behind.
+- MISSED: a strobe cancels the first release point of the previous sequence
+  before it happened.
+
+If an event sets a bit in the same cycle as a write of 1 clears it, the bit
+stays set.
+
+Enable and disable
+------------------
+
+Setting ENABLE clears the carrier's front end (fan-out register, NCO, mixer,
+CIC, both halfbands, rounding, pairing and the write bank) over 4 cycles with
+its clock gates open, takes DECIM, and then accepts samples. Clearing ENABLE
+stops the front end and drops the unreleased bank and the pairing register.
+A slot that has already been released keeps its read side, its SRAM clock
+and its arbiter grant until its TLAST beat has been accepted. An enable clear
+that comes during that time leaves the read side alone. The release sequence
+is forgotten at a disable, and the next strobe after the enable starts a new
+one.
+
+Registers and the bridge
+========================
+
+The per-carrier registers and LINK_CTRL live in the clk_dsp domain. ID and
+BRIDGE_STATUS live on the pclk side and answer with no wait state. An APB
+access to a clk_dsp register crosses by a toggle handshake. The pclk side
+holds address, write data and direction stable and toggles a request. The
+clk_dsp side sees the request through a 2-stage synchronizer, performs the
+access, holds its read data and an error bit, and toggles an acknowledge,
+which comes back through a 2-stage synchronizer on pclk. PREADY follows the
+synchronized acknowledge, and PSLVERR is the returned error bit. A bridged
+access takes about 5 pclk cycles.
+
+A reset of one side alone must never look like a toggle to the other. The
+request and acknowledge flops and the held words are reset only when both
+resets are asserted together. While the clk_dsp side is in reset it answers
+each request at once with the error bit set and no effect. The pclk side
+starts a transfer only when request and acknowledge are equal, so an answer
+still in flight after its own reset is absorbed first. PREADY comes from a
+flop held low while the pclk side's reset copy is asserted, so an access that
+arrives while that reset is still being released waits instead of completing
+into logic in reset. The bridge accepts an access whether it first sees the
+SETUP or the ACCESS phase.
+
+Clocks, resets and modes
+========================
+
+================= ============ ============ =================================
+ Clock             func         shift        Uncertainty (hold, setup)
+================= ============ ============ =================================
+ clk_dsp           941 ps       10 ns        8 ps, 28 ps
+ pclk              10 ns        10 ns        8 ps, 300 ps
+================= ============ ============ =================================
+
+The clocks are asynchronous in both modes. In ``func`` mode ``scan_en`` and
+``test_mode`` are 0. In ``shift`` mode both are 1, and the tester drives both
+clocks at 100 MHz. Every flip-flop is a scan flip-flop. ASAP7's scan
+flip-flop has no asynchronous reset, so every register is reset
+synchronously, and the design has no flop with an asynchronous set or reset.
+
+``dsp_rst_n`` and ``presetn`` are asynchronous at the pins. Each enters its
+own domain through a reset synchronizer (3 stages on clk_dsp, 2 on pclk) and
+is carried to the units by registered copies, so the reset fan-out is timed
+as ordinary data. Each reset also reaches the other domain through a 2-stage
+synchronizer, so that the bridge can abandon a transfer whose far side has
+gone into reset. Because the synchronizers also delay the assertion, each
+reset must be held low for a minimum time:
+
+================= ========================================================
+ Reset             Minimum low time
+================= ========================================================
+ ``dsp_rst_n``     4 pclk cycles (40 ns), which also covers the 3-stage
+                   synchronizer, two copy stages and the 4-cycle clear on
+                   clk_dsp many times over. The pclk side needs 2 cycles to
+                   see it and 2 more to act on it.
+ ``presetn``       4 pclk cycles (40 ns): 2 for the synchronizer, 1 for the
+                   copy and 1 for the registers, and clk_dsp sees it within
+                   3 of its own cycles.
+================= ========================================================
+
+A reset of one domain alone does the following. ``dsp_rst_n`` disables every
+carrier, clears all clk_dsp registers (including LINK_CTRL and STATUS), drops
+TVALID, drives ``link_resync`` high and makes the bridge answer every access
+to a clk_dsp register with PSLVERR. ``presetn`` clears the APB slave, holds
+PREADY low and leaves the clk_dsp domain running. A transfer in flight at
+either reset completes with PSLVERR or is abandoned, and never acts twice.
+
+Floorplan
+=========
+
+The outline is a 1.6:1 rectangle, long side north-south, sized for 54%
+starting utilization: the core area is the standard-cell area of the scan
+netlist plus 8 x 702 um2 of SRAM, divided by 0.54. It is fixed at RTL freeze
+from the measured area (see the flow's floorplan script for the figures of
+the frozen run).
+
+================================ ==============================================
+ Region                           Contents
+================================ ==============================================
+ West edge, mid-height            link pins and ``clk_dsp``; link port registers
+ Four stripes, carrier 0 north    each flows west to east: fan-out copy, NCO and
+                                  table, mixer, CIC, HB1, HB2, rounding
+ Two SRAM columns, east third     four SRAMs each, face to face: the west column
+                                  mirrored so its pins face east, the east
+                                  column with pins facing west, a channel
+                                  between them; carrier k's banks are the k-th
+                                  SRAM of each column, level with its stripe
+ Channel between the columns      pairing, read pipelines, output FIFOs and the
+                                  slot arbiter
+ East band                        skid buffer and AXI port registers; AXI pins
+ North band                       APB pins and slave, bridge, register file,
+                                  ``frame_strobe`` and test pins
+================================ ==============================================
+
+Signals route on M1 to M7, and M8 and M9 carry only power. Edge pins are on
+M4 on the east and west edges and on M5 on the north edge. The grid has M1
+and M2 rails, M5 and M6 straps, sparse M7 straps, and M8 and M9 straps, the
+M9 straps being the block's supply pins. Static IR drop is at most 2% of the
+supply on each rail, with 1.5 mW for each SRAM.
+
+Verification
+============
+
+The self-checking testbench ``ddc_tb`` is written from this document and the
+interface description, not from the RTL. It carries its own model of the
+data path and of the release rules, which agrees with the Python reference
+model on the committed test vectors. The ``workload`` run drives ``link_valid`` on
+49,152 of every 53,125 cycles (983.04 MS/s at 1.0625 GHz) with steady strobes,
+four carriers at DECIM 0 and SLOT_PERIOD 2,048. It prints ``FIGURE
+output_msps X``, the output samples handed over between two release points of
+carrier 0 at least 32,768 cycles apart, divided by the simulated time between
+them, and fails if any OVERFLOW, LATE or MISSED bit is set. The target is
+491.52.

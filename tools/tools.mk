@@ -1,0 +1,39 @@
+# Command lines of the team's tools. The flow and the top Makefile use only these variables.
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_THREADS ?= 8
+
+# Synthesis: a Tcl script with its settings in the environment
+SYNTH = gatesyn
+SYNTH_SCRIPT = $(TOOLS_DIR)/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Layout: OpenROAD Tcl scripts run in batch
+PNR = laypnr
+PNR_FLAGS = -exit -no_init -no_splash -threads $(FLOW_THREADS)
+PNR_RUN = $(PNR) $(PNR_FLAGS)
+
+# Simulation: four-state, compiled and run in one call. Netlists run from X with the kit's
+# cell models and no specify blocks.
+SIM = poppy
+SIM_FLAGS = sim
+SIM_RUN = $(SIM) $(SIM_FLAGS)
+SIM_NETLIST_FLAGS = -nospecify
+SIM_TOP = --top
+SIM_FILE_LIST = -f
+SIM_INCLUDE = -I
+SIM_DUMP = -vcd
+
+# Equivalence: one job file per proof
+EQUIV = eqcheck
+EQUIV_FLAGS = --config
+EQUIV_RUN = $(EQUIV) $(EQUIV_FLAGS)
+
+# Versions, for the tool table in tools/README.rst
+tool-versions:
+	@$(SYNTH) --version
+	@$(PNR) -version
+	@$(SIM) --version
+	@$(EQUIV) --version
+
+.PHONY: tool-versions

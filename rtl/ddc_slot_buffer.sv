@@ -1,0 +1,340 @@
+// Slot buffer of one carrier. Output samples are paired into 64-bit words and
+// written to one SRAM bank while the other bank, holding the released slot, is
+// read into a 4-word FIFO that feeds the output arbiter. A down counter loaded
+// at the frame strobe marks the release points, and each release is decided one
+// cycle ahead, so the banks swap and the first read is issued in the release cycle.
+module ddc_slot_buffer (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic        clear,
+  input  logic        sample_valid,
+  input  logic [15:0] sample_i,
+  input  logic [15:0] sample_q,
+  input  logic [14:0] release_offset,
+  input  logic [14:0] slot_period,
+  input  logic        strobe,
+  input  logic        head_pop,
+  output logic        head_valid,
+  output logic [63:0] head_data,
+  output logic        head_first,
+  output logic        head_last,
+  output logic        evt_overflow,
+  output logic        evt_late,
+  output logic        evt_missed
+);
+
+  // The strobe arrives here two cycles after the pin, through the port and
+  // copy registers. The counter load and the early decision take two more, so
+  // the counter starts at the offset less four and the release falls exactly
+  // on strobe plus offset.
+  localparam logic [14:0] STROBE_PATH_CYCLES = 15'd4;
+
+  // Release sequence
+  logic [14:0] countdown;
+  logic        count_zero;
+  logic [14:0] period;
+  logic        sequence_active;
+  logic        first_pending;
+  logic        release_deferred;
+  logic        strobe_taken;
+  logic        point_next;
+  logic        release_wanted;
+  logic        read_drained;
+  logic        release_next;
+
+  // Write side
+  logic        sample_taken;
+  logic        bank_full;
+  logic        word_complete;
+  logic        pair_clk;
+  logic [63:0] pair_word;
+  logic        pair_full;
+  logic [8:0]  write_count;
+  logic [7:0]  write_addr;
+  logic        write_bank;
+  logic        write_bank_next;
+
+  // Read side
+  logic [8:0]  read_remaining;
+  logic [7:0]  read_addr;
+  logic        read_request;
+  logic        more_words;
+  logic        fifo_room;
+  logic        read_request_next;
+  logic [1:0]  bank_access;
+  logic [1:0]  bank_write;
+  logic [7:0]  bank_addr [2];
+  logic [63:0] bank_rdata [2];
+
+  // Output FIFO
+  logic [3:0]  entry_load;
+  logic        inflight;
+  logic        inflight_bank;
+  logic        inflight_first;
+  logic        inflight_last;
+  logic [1:0]  fill_ptr;
+  logic [1:0]  head_ptr;
+  logic [2:0]  fifo_count;
+  logic [2:0]  fifo_count_next;
+  logic [63:0] read_data;
+  logic [63:0] entry_data  [4];
+  logic        entry_first [4];
+  logic        entry_last  [4];
+
+  // Release decision
+  assign strobe_taken = strobe & enable;
+  assign point_next = enable & sequence_active & count_zero & ~strobe_taken;
+  assign release_wanted = point_next | (enable & release_deferred);
+  assign read_drained = (read_remaining == '0) | ((read_remaining == 9'd1) & read_request);
+  assign release_next = release_wanted & read_drained;
+
+  always_ff @(posedge clk) begin
+    if (rst || !enable) begin
+      sequence_active <= 1'b0;
+      first_pending <= 1'b0;
+    end else if (strobe) begin
+      sequence_active <= 1'b1;
+      first_pending <= 1'b1;
+    end else if (point_next) begin
+      first_pending <= 1'b0;
+    end
+  end
+
+  // The zero flag is registered alongside the counter to keep the compare off
+  // the release decision path. A reload with the period is never zero.
+  always_ff @(posedge clk) begin
+    if (strobe_taken) begin
+      countdown <= release_offset - STROBE_PATH_CYCLES;
+      count_zero <= release_offset == STROBE_PATH_CYCLES;
+      period <= slot_period;
+    end else if (point_next) begin
+      countdown <= period - 15'd1;
+      count_zero <= 1'b0;
+    end else if (sequence_active) begin
+      countdown <= countdown - 15'd1;
+      count_zero <= countdown == 15'd1;
+    end
+  end
+
+  // A release point that finds unread words waits until the last read has been
+  // issued. Further points merge with it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_deferred <= 1'b0;
+    end else begin
+      release_deferred <= release_wanted & ~read_drained;
+    end
+  end
+
+  // Pairing
+  // A full bank still takes a first sample into the pairing register, because
+  // a release may come before its pair and carry it to the new bank. A word
+  // completed in the decision cycle goes to the new bank, so only a 257th word
+  // in the old one is dropped, and a slot period of 512 samples never
+  // overflows whatever the pairing phase.
+  assign sample_taken = sample_valid & enable & ~clear;
+  assign bank_full = write_count[8] & ~release_next;
+  assign word_complete = sample_taken & pair_full & ~bank_full;
+
+  ddc_clock_gate u_pair_gate (
+    .clk       (clk),
+    .enable    (sample_valid),
+    .scan_en   (scan_en),
+    .gated_clk (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    if (pair_full) begin
+      pair_word[63:32] <= {sample_q, sample_i};
+    end else begin
+      pair_word[31:0] <= {sample_q, sample_i};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !enable || clear) begin
+      pair_full <= 1'b0;
+    end else if (sample_taken) begin
+      pair_full <= ~pair_full;
+    end
+  end
+
+  // Write bank
+  // A word is written in the cycle after its second sample, so a word completed
+  // in the cycle before a release already goes to the new bank.
+  assign write_bank_next = write_bank ^ release_next;
+
+  always_ff @(posedge clk) begin
+    if (rst || !enable || clear) begin
+      write_count <= '0;
+    end else if (release_next) begin
+      write_count <= {8'd0, word_complete};
+    end else if (word_complete) begin
+      write_count <= write_count + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_complete) begin
+      write_addr <= release_next ? 8'd0 : write_count[7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_bank <= 1'b0;
+    end else begin
+      write_bank <= write_bank_next;
+    end
+  end
+
+  // Read requests
+  // The FIFO space check leaves out this cycle's pop, which keeps the arbiter
+  // off the request path. Four entries still allow a read every cycle.
+  assign more_words = release_next ? (write_count != '0) : (read_remaining > {8'd0, read_request});
+  assign fifo_room = ({1'b0, fifo_count} + {3'd0, inflight} + {3'd0, read_request}) < 4'd4;
+  assign read_request_next = more_words & fifo_room;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_remaining <= '0;
+    end else if (release_next) begin
+      read_remaining <= write_count;
+    end else if (read_request) begin
+      read_remaining <= read_remaining - 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_next) begin
+      read_addr <= 8'd0;
+    end else if (read_request) begin
+      read_addr <= read_addr + 8'd1;
+    end
+  end
+
+  // SRAM controls, registered one cycle ahead so that each clock gate is
+  // enabled straight from a flop
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_request <= 1'b0;
+      bank_access <= '0;
+      bank_write <= '0;
+    end else begin
+      read_request <= read_request_next;
+      for (int bank = 0; bank < 2; bank++) begin
+        bank_write[bank] <= word_complete & (write_bank_next == bank[0]);
+        bank_access[bank] <= (word_complete & (write_bank_next == bank[0])) |
+                             (read_request_next & (write_bank_next != bank[0]));
+      end
+    end
+  end
+
+  assign bank_addr[0] = bank_write[0] ? write_addr : read_addr;
+  assign bank_addr[1] = bank_write[1] ? write_addr : read_addr;
+
+  ddc_sram u_bank0 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_access[0]),
+    .we      (bank_write[0]),
+    .addr    (bank_addr[0]),
+    .wdata   (pair_word),
+    .rdata   (bank_rdata[0])
+  );
+
+  ddc_sram u_bank1 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_access[1]),
+    .we      (bank_write[1]),
+    .addr    (bank_addr[1]),
+    .wdata   (pair_word),
+    .rdata   (bank_rdata[1])
+  );
+
+  // Read in flight
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_load <= '0;
+      fill_ptr <= '0;
+    end else begin
+      for (int entry = 0; entry < 4; entry++) begin
+        entry_load[entry] <= read_request & (fill_ptr == entry[1:0]);
+      end
+      fill_ptr <= fill_ptr + {1'b0, read_request};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_request) begin
+      inflight_bank <= ~write_bank;
+      inflight_first <= read_addr == 8'd0;
+      inflight_last <= read_remaining == 9'd1;
+    end
+  end
+
+  assign inflight = |entry_load;
+
+  // FIFO entries, loaded straight from the SRAM read data
+  assign read_data = inflight_bank ? bank_rdata[1] : bank_rdata[0];
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] data;
+    logic        first;
+    logic        last;
+
+    ddc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (entry_load[entry]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= read_data;
+      first <= inflight_first;
+      last <= inflight_last;
+    end
+
+    assign entry_data[entry] = data;
+    assign entry_first[entry] = first;
+    assign entry_last[entry] = last;
+  end
+
+  // FIFO head
+  assign fifo_count_next = fifo_count + {2'd0, inflight} - {2'd0, head_pop};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_count <= '0;
+      head_ptr <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      fifo_count <= fifo_count_next;
+      head_ptr <= head_ptr + {1'b0, head_pop};
+      head_valid <= fifo_count_next != '0;
+    end
+  end
+
+  assign head_data = entry_data[head_ptr];
+  assign head_first = entry_first[head_ptr];
+  assign head_last = entry_last[head_ptr];
+
+  // Status events
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      evt_overflow <= 1'b0;
+      evt_late <= 1'b0;
+      evt_missed <= 1'b0;
+    end else begin
+      evt_overflow <= sample_taken & pair_full & bank_full;
+      evt_late <= point_next & ~read_drained;
+      evt_missed <= strobe_taken & first_pending;
+    end
+  end
+
+endmodule

@@ -1,0 +1,383 @@
+# DDC floorplan and scan targets, held against a placed or routed DEF
+
+source [file join [file dirname [info script]] setup.tcl]
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set faults {}
+proc fault {text} {
+    lappend ::faults $text
+    puts "FAULT $text"
+}
+proc um {value} {
+    expr {double($value) / $::dbu}
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+
+# Outline
+set aspect [expr {$core_height / $core_width}]
+puts [format "FIGURE core %.3f x %.3f um, aspect %.3f" $core_width $core_height $aspect]
+if {abs($aspect - $core_aspect) > 0.01} {
+    fault [format "core aspect %.3f, planned %.2f with the long side north-south" $aspect $core_aspect]
+}
+
+# Utilization
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "FIGURE utilization %.3f (cells %.0f um2, SRAMs %.0f um2)" $utilization $cell_area $macro_area]
+if {$utilization < $start_utilization - 0.02 || $utilization > $start_utilization + 0.08} {
+    fault [format "utilization %.3f, planned %.2f at the start" $utilization $start_utilization]
+}
+
+# Keep-outs
+# No row and no standard cell comes within the halo of an SRAM.
+set halo_x [expr {round($macro_halo_x * $dbu)}]
+set halo_y [expr {round($macro_halo_y * $dbu)}]
+set keepouts {}
+foreach macro $macros {
+    set box [$macro getBBox]
+    lappend keepouts [list [$macro getName] [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+        [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+}
+proc intrudes {x0 y0 x1 y1} {
+    foreach keepout $::keepouts {
+        lassign $keepout name kx0 ky0 kx1 ky1
+        if {$x0 < $kx1 && $kx0 < $x1 && $y0 < $ky1 && $ky0 < $y1} {
+            return $name
+        }
+    }
+    return ""
+}
+set intruders 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set macro [intrudes [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$macro ne "" && [incr intruders] <= 10} {
+        fault "row [$row getName] runs into the halo of $macro"
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set macro [intrudes [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$macro ne "" && [incr intruders] <= 10} {
+        fault "cell [$inst getName] lies within the halo of $macro"
+    }
+}
+
+# Pins
+# The link port and clk_dsp take the west edge on M4, the AXI port the east edge on M4, and
+# APB, frame strobe, resets and test the north edge on M5. The M9 straps are the supply pins.
+proc planned_edge {name} {
+    foreach {edge patterns} {west {clk_dsp link_*} east {m_axis_*}
+            north {apb_* pclk presetn frame_strobe dsp_rst_n scan_* test_mode}} {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                return $edge
+            }
+        }
+    }
+    return ""
+}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                if {$layer ne "M9"} {
+                    fault "supply pin $name is on $layer"
+                }
+                continue
+            }
+            if {[$box xMin] <= [$die xMin]} {
+                set edge west
+            } elseif {[$box xMax] >= [$die xMax]} {
+                set edge east
+            } elseif {[$box yMax] >= [$die yMax]} {
+                set edge north
+            } else {
+                set edge south
+            }
+            set planned [planned_edge $name]
+            set planned_layer [expr {$planned eq "north" ? $north_layer : $side_layer}]
+            if {$edge ne $planned || $layer ne $planned_layer} {
+                fault "pin $name is on the $edge edge on $layer, planned $planned on $planned_layer"
+            }
+            if {$name eq "clk_dsp" && abs([$box yCenter] - [$die yCenter]) > 0.02 * [$die dy]} {
+                fault [format "clk_dsp is %.1f um from mid-height" [um [expr {[$box yCenter] - [$die yCenter]}]]]
+            }
+        }
+    }
+}
+
+# SRAM columns
+# Bank 0 of each carrier is in the west column with its pins facing east, bank 1 in the east
+# column with its pins facing west, and carrier k's pair is the k-th from the north, level with
+# each other. The columns face each other across the channel, and the east column leaves the
+# east band free.
+foreach macro $macros {
+    set name [$macro getName]
+    if {![regexp {g_carrier\\?\[(\d+)\\?\].*u_bank(\d)} $name -> carrier bank]} {
+        fault "SRAM $name has no carrier and bank in its name"
+        continue
+    }
+    set box [$macro getBBox]
+    set master [$macro getMaster]
+    set orient [$macro getOrient]
+    if {$orient ni {R0 MX MY R180}} {
+        fault "SRAM $name is turned to $orient, so its pin edge runs east-west"
+        continue
+    }
+    set pin_x {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            foreach mpin [$mterm getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    lappend pin_x [$geometry xCenter]
+                }
+            }
+        }
+    }
+    # Pin side in the macro's own frame, flipped for MY and R180
+    set pins_east [expr {[tcl::mathfunc::max {*}$pin_x] > [$master getWidth] / 2}]
+    if {$orient in {MY R180}} {
+        set pins_east [expr {!$pins_east}]
+    }
+    set facing [expr {$pins_east ? "east" : "west"}]
+    set planned [expr {$bank == 0 ? "east" : "west"}]
+    if {$facing ne $planned} {
+        fault "SRAM $name ([$macro getOrient]) has its pins facing $facing, planned $planned"
+    }
+    lappend column($bank) [list $carrier [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name]
+}
+if {[info exists column(0)] && [info exists column(1)]} {
+    foreach bank {0 1} {
+        set order 0
+        foreach entry [lsort -integer -decreasing -index 2 $column($bank)] {
+            lassign $entry carrier x0 y0 x1 y1 name
+            if {$carrier != $order} {
+                fault "SRAM $name is number $order from the north in its column"
+            }
+            set level($bank,$carrier) $y0
+            incr order
+        }
+    }
+    foreach entry $column(0) {
+        set carrier [lindex $entry 0]
+        if {[info exists level(1,$carrier)] && abs($level(0,$carrier) - $level(1,$carrier)) > 0} {
+            fault "the banks of carrier $carrier are not level"
+        }
+    }
+    set west_edge [tcl::mathfunc::max {*}[lmap entry $column(0) {lindex $entry 3}]]
+    set east_edge [tcl::mathfunc::min {*}[lmap entry $column(1) {lindex $entry 1}]]
+    set channel [um [expr {$east_edge - $west_edge}]]
+    set band [um [expr {[$core xMax] - [tcl::mathfunc::max {*}[lmap entry $column(1) {lindex $entry 3}]]}]]
+    puts [format "FIGURE channel %.2f um, east band %.2f um" $channel $band]
+    if {abs($channel - $sram_channel) > 0.5} {
+        fault [format "the channel between the SRAM columns is %.2f um, planned %.1f" $channel $sram_channel]
+    }
+    if {abs($band - $east_band) > 0.5} {
+        fault [format "the east band is %.2f um, planned %.1f" $band $east_band]
+    }
+} else {
+    fault "found [llength $macros] SRAMs, not two columns"
+}
+
+# Routing layers
+# Signals stay on M1 to M7, and M8 and M9 carry only the supplies, whose straps reach M9.
+lassign [split $signal_layers -] lowest highest
+set top_signal [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
+if {[[[ord::get_db_tech] findLayer $highest] getRoutingLevel] > $top_signal} {
+    fault "the flow routes signals up to $highest"
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach layer {M8 M9} {
+            set found($layer) 0
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} continue
+                set found([[$box getTechLayer] getName]) 1
+            }
+        }
+        if {!$found(M8) || !$found(M9)} {
+            fault "supply [$net getName] has no straps on M8 and M9"
+        }
+    } elseif {[$net getWire] ne "NULL"} {
+        foreach shape [[$net getWire] getShapes] {
+            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
+                fault "signal [$net getName] is routed on [[$shape getTechLayer] getName]"
+                break
+            }
+        }
+    }
+}
+
+# Scan chains
+# Eight chains run from scan_in[k] to scan_out[k] through SI and QN, across any buffers that
+# placement and repair put in. Chains 0 to 6 are on clk_dsp and balanced, chain 7 is on pclk,
+# and a synchronizer's first stage feeds only its second, so no chain ends on it.
+proc through_buffers {net} {
+    set ends {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB|INV)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend ends {*}[through_buffers [$output getNet]]
+                }
+            }
+        } else {
+            lappend ends [list pin $iterm]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend ends [list port $bterm]
+        }
+    }
+    return $ends
+}
+proc clock_root {net} {
+    set name [$net getName]
+    if {![info exists ::clock_of_net($name)]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            set ::clock_of_net($name) [[lindex [$net getBTerms] 0] getName]
+        } else {
+            set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+            set ::clock_of_net($name) [clock_root [[$driver findITerm $input] getNet]]
+        }
+    }
+    return $::clock_of_net($name)
+}
+proc driver_through_buffers {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return [list port [lindex [$net getBTerms] 0]]
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            return [list pin $driver]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return {}
+}
+
+# A synchronizer's first stage samples an asynchronous pin or a flop of the other clock.
+set first_stages {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [driver_through_buffers [[$inst findITerm D] getNet]] kind source
+    if {$kind eq "port" && [$source getName] in $async_inputs
+            || $kind eq "pin" && [string match SDFH* [[[$source getInst] getMaster] getName]]
+            && [clock_root [[[$source getInst] findITerm CLK] getNet]] ne [clock_root [[$inst findITerm CLK] getNet]]} {
+        lappend first_stages $inst
+    }
+}
+puts "FIGURE synchronizer first stages [llength $first_stages]"
+
+set lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set flops {}
+    set last ""
+    while {$net ne "NULL"} {
+        set loads {}
+        foreach end [through_buffers $net] {
+            lassign $end kind object
+            if {$kind eq "port" && [$object getName] eq "scan_out\[$chain\]"
+                    || $kind eq "pin" && [[$object getMTerm] getName] eq "SI"} {
+                lappend loads $end
+            }
+        }
+        if {[llength $loads] != 1} {
+            fault "chain $chain splits or stops after [llength $flops] flops ([llength $loads] scan loads)"
+            break
+        }
+        lassign [lindex $loads 0] kind load
+        if {$kind eq "port"} {
+            break
+        }
+        set last [$load getInst]
+        lappend flops $last
+        if {[llength $flops] > 100000} {
+            fault "chain $chain loops"
+            break
+        }
+        set net [[$last findITerm QN] getNet]
+    }
+    if {$last eq ""} {
+        fault "chain $chain has no flops"
+        continue
+    }
+    set clocks [lsort -unique [lmap flop $flops {clock_root [[$flop findITerm CLK] getNet]}]]
+    set planned [expr {$chain == 7 ? "pclk" : "clk_dsp"}]
+    if {$clocks ne $planned} {
+        fault "chain $chain is clocked by $clocks, planned $planned"
+    }
+    if {$last in $first_stages} {
+        fault "chain $chain ends on the synchronizer stage [$last getName]"
+    }
+    puts "FIGURE chain $chain $planned [llength $flops] flops"
+    if {$chain < 7} {
+        lappend lengths [llength $flops]
+    }
+}
+if {[llength $lengths] == 7 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 4} {
+    fault "clk_dsp chains are unbalanced: $lengths flops"
+}
+foreach inst $first_stages {
+    set loads [lsort -unique [lmap end [through_buffers [[$inst findITerm QN] getNet]] {
+        lassign $end kind object
+        expr {$kind eq "port" ? [$object getName] : [[$object getInst] getName]}
+    }]]
+    if {[llength $loads] != 1} {
+        fault "synchronizer stage [$inst getName] feeds [llength $loads] cells"
+    }
+}
+
+if {[llength $faults]} {
+    error "[llength $faults] faults against the floorplan and scan plan"
+}
+puts "PASS floorplan and scan plan"

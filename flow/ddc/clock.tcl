@@ -1,0 +1,64 @@
+# Clock trees of clk_dsp and pclk
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM clock taps
+# The tree balances each SRAM clock against the registers, but an SRAM input needs 50 ps of hold,
+# more than a scan flop's clock-to-output at FF. Each SRAM's own clock gate is therefore moved up
+# the register tree, one buffer at a time, to the tap at which the SRAM clock leads the registers
+# that drive its inputs by about sram_clock_lead. That costs setup on the SRAM inputs only, which
+# have most of a cycle to spare, and saves most of their hold buffers.
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+foreach sram [get_cells -filter "ref_name == $sram_master" *] {
+    set sram_name [get_full_name $sram]
+    set sram_clock [get_pins $sram_name/clk]
+    set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $sram_clock] -filter "direction == output"]]
+    while {[string match BUF* [get_property $gate ref_name]]} {
+        set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $gate]/A]] -filter "direction == output"]]
+    }
+    set gate_clock [get_pins [get_full_name $gate]/CLK]
+
+    set launch_clocks {}
+    set inputs [get_pins -of_objects $sram -filter "direction == input"]
+    foreach register [get_fanin -to $inputs -startpoints_only -only_cells] {
+        lappend launch_clocks {*}[get_pins -quiet [get_full_name $register]/CLK]
+    }
+    set target [expr {[mean_arrival $launch_clocks] - $sram_clock_lead}]
+
+    set tap [get_nets -of_objects $gate_clock]
+    set best_tap $tap
+    set best_error [expr {abs([get_property $sram_clock arrival_max_rise] - $target)}]
+    while {[get_property $sram_clock arrival_max_rise] > $target} {
+        set driver [get_pins -quiet -of_objects $tap -filter "direction == output"]
+        if {![llength $driver] || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            break
+        }
+        set upstream [get_nets -of_objects [get_pins [get_full_name [get_cells -of_objects $driver]]/A]]
+        disconnect_pin [get_full_name $tap] $gate_clock
+        connect_pin [get_full_name $upstream] $gate_clock
+        estimate_parasitics -placement
+        set tap $upstream
+        set error [expr {abs([get_property $sram_clock arrival_max_rise] - $target)}]
+        if {$error < $best_error} {
+            set best_tap $tap
+            set best_error $error
+        }
+    }
+    if {[get_full_name $tap] ne [get_full_name $best_tap]} {
+        disconnect_pin [get_full_name $tap] $gate_clock
+        connect_pin [get_full_name $best_tap] $gate_clock
+        estimate_parasitics -placement
+    }
+    puts [format "SRAM clock %s: %.1f ps against %.1f ps for its registers, tap %s" $sram_name \
+        [get_property $sram_clock arrival_max_rise] [expr {$target + $sram_clock_lead}] [get_full_name $best_tap]]
+}

@@ -1,0 +1,186 @@
+# Synthesis and layout stages of the DDC, after tools/tools.mk
+
+FLOW_BLOCK ?= ddc
+PYTHON_EXE ?= python3
+export PYTHON_EXE
+NUM_CARRIERS ?= 4
+BUILD ?= build
+
+SYNTH_DIR = $(BUILD)/synth
+FLOW_BUILD = $(BUILD)/flow/$(FLOW_BLOCK)
+FLOW_LIB = flow/lib
+FLOW_BLOCK_DIR = flow/$(FLOW_BLOCK)
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
+SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+NETLIST = $(SYNTH_DIR)/$(FLOW_BLOCK).v
+
+export DESIGN_TOP = $(FLOW_BLOCK)
+export NUM_CARRIERS FLOW_THREADS
+export SYNTH_DIR
+export SYNTH_SDC = constraints/ddc_flow.sdc
+export RTL_FILES
+export FLOW_SDC = constraints/ddc_flow.sdc
+export FLOW_BLOCK_DIR
+export FLOW_BUILD_DIR = $(FLOW_BUILD)
+export FLOW_NETLIST = $(NETLIST)
+export FLOW_SCAN_REPLACE = $(FLOW_LIB)/scan_replace.tcl
+export FLOW_SCAN_STITCH = $(FLOW_LIB)/scan_stitch.tcl
+
+STAGE_COMMON = $(FLOW_LIB)/common.tcl $(FLOW_BLOCK_DIR)/setup.tcl $(SDC_FILES)
+
+.DELETE_ON_ERROR:
+FORCE:
+
+# Stamp of the prerequisites' checksums and of the command line given as argument. It is
+# rewritten only when a sum differs, so a stage runs again on a change of content, not of date.
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
+endef
+
+# Layout stage from its script in flow/lib, with the log kept beside the results
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/logs
+	@echo "stage $(1)"
+	@$(PNR_RUN) $(FLOW_LIB)/$(1).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
+	    || { tail -n 30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
+endef
+
+# Synthesis
+$(SYNTH_DIR)/inputs.md5: $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) FORCE
+	$(call stamp,$(SYNTH_RUN) NUM_CARRIERS=$(NUM_CARRIERS))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.md5
+	@mkdir -p $(SYNTH_DIR)/stages
+	@echo "synthesis"
+	@$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+
+synth: $(NETLIST)
+
+# Floorplan, power grid and placement
+$(FLOW_BUILD)/1_floorplan.md5: $(NETLIST) $(FLOW_LIB)/floorplan.tcl $(FLOW_BLOCK_DIR)/floorplan.tcl \
+        $(FLOW_SCAN_REPLACE) $(STAGE_COMMON) FORCE
+	$(call stamp,$(PNR_RUN))
+$(FLOW_BUILD)/1_floorplan.odb $(FLOW_BUILD)/1_floorplan.def &: $(FLOW_BUILD)/1_floorplan.md5
+	$(call run_stage,floorplan)
+
+$(FLOW_BUILD)/2_pdn.md5: $(FLOW_BUILD)/1_floorplan.odb $(FLOW_LIB)/pdn.tcl $(STAGE_COMMON) FORCE
+	$(call stamp,$(PNR_RUN))
+$(FLOW_BUILD)/2_pdn.odb $(FLOW_BUILD)/2_pdn.def &: $(FLOW_BUILD)/2_pdn.md5
+	$(call run_stage,pdn)
+
+$(FLOW_BUILD)/3_place.md5: $(FLOW_BUILD)/2_pdn.odb $(FLOW_LIB)/place.tcl $(FLOW_SCAN_STITCH) $(STAGE_COMMON) FORCE
+	$(call stamp,$(PNR_RUN))
+$(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/3_place.def &: $(FLOW_BUILD)/3_place.md5
+	$(call run_stage,place)
+
+# Clock tree, routing and the final layout
+$(FLOW_BUILD)/4_cts.md5: $(FLOW_BUILD)/3_place.odb $(FLOW_LIB)/cts.tcl $(FLOW_BLOCK_DIR)/clock.tcl $(STAGE_COMMON) FORCE
+	$(call stamp,$(PNR_RUN))
+$(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/4_cts.def &: $(FLOW_BUILD)/4_cts.md5
+	$(call run_stage,cts)
+
+$(FLOW_BUILD)/5_groute.md5: $(FLOW_BUILD)/4_cts.odb $(FLOW_LIB)/groute.tcl $(STAGE_COMMON) FORCE
+	$(call stamp,$(PNR_RUN))
+$(FLOW_BUILD)/5_groute.odb $(FLOW_BUILD)/5_groute.def &: $(FLOW_BUILD)/5_groute.md5
+	$(call run_stage,groute)
+
+$(FLOW_BUILD)/5_route.md5: $(FLOW_BUILD)/5_groute.odb $(FLOW_LIB)/route.tcl $(STAGE_COMMON) FORCE
+	$(call stamp,$(PNR_RUN))
+$(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.def &: $(FLOW_BUILD)/5_route.md5
+	$(call run_stage,route)
+
+$(FLOW_BUILD)/6_final.md5: $(FLOW_BUILD)/5_route.odb $(FLOW_LIB)/finish.tcl $(FLOW_LIB)/merge_gds.py $(STAGE_COMMON) FORCE
+	$(call stamp,$(PNR_RUN) $(PYTHON_EXE))
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.gds \
+        $(FLOW_BUILD)/6_final.spef &: $(FLOW_BUILD)/6_final.md5
+	$(call run_stage,finish)
+
+# ECO on the final layout
+$(FLOW_BUILD)/7_eco.md5: $(FLOW_BUILD)/6_final.odb $(FLOW_LIB)/eco.tcl $(FLOW_BLOCK_DIR)/eco.tcl \
+        $(FLOW_LIB)/merge_gds.py $(STAGE_COMMON) FORCE
+	$(call stamp,$(PNR_RUN) $(PYTHON_EXE))
+$(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/7_eco.def $(FLOW_BUILD)/7_eco.v $(FLOW_BUILD)/7_eco.gds \
+        $(FLOW_BUILD)/7_eco.spef &: $(FLOW_BUILD)/7_eco.md5
+	$(call run_stage,eco)
+
+# Hand-off views
+# They come from the ECO's layout once that stage has been run, and from the final stage until
+# then. Naming the ECO's database as a prerequisite keeps it in step with the final stage.
+VIEWS_DIR = $(BUILD)/views
+VIEW_STAGE = $(if $(wildcard $(FLOW_BUILD)/7_eco.odb),7_eco,6_final)
+VIEW_CORNERS = ss ff
+VIEW_MODES = func shift
+export VIEWS_DIR VIEW_STAGE
+export VIEW_SDC = constraints/$(FLOW_BLOCK)_views.sdc
+
+$(VIEWS_DIR)/views.md5: $(FLOW_BUILD)/$(VIEW_STAGE).odb $(FLOW_BUILD)/$(VIEW_STAGE).gds $(FLOW_BUILD)/$(VIEW_STAGE).spef \
+        $(FLOW_LIB)/model.tcl $(FLOW_LIB)/abstract.tcl $(FLOW_LIB)/modes.tcl $(STAGE_COMMON) FORCE
+	$(call stamp,$(PNR_RUN) $(VIEW_STAGE))
+$(addprefix $(VIEWS_DIR)/$(FLOW_BLOCK),.gds .lef .v .spef $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc)) &: $(VIEWS_DIR)/views.md5
+	@mkdir -p $(FLOW_BUILD)/logs
+	@echo "views of $(VIEW_STAGE)"
+	@cp $(FLOW_BUILD)/$(VIEW_STAGE).gds $(VIEWS_DIR)/$(FLOW_BLOCK).gds
+	@cp $(FLOW_BUILD)/$(VIEW_STAGE).spef $(VIEWS_DIR)/$(FLOW_BLOCK).spef
+	@$(PNR_RUN) $(FLOW_LIB)/abstract.tcl > $(FLOW_BUILD)/logs/abstract.log 2>&1 \
+	    || { tail -n 30 $(FLOW_BUILD)/logs/abstract.log; exit 1; }
+	@for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner $(PNR_RUN) $(FLOW_LIB)/model.tcl > $(FLOW_BUILD)/logs/model_$$corner.log 2>&1 \
+	        || { tail -n 30 $(FLOW_BUILD)/logs/model_$$corner.log; exit 1; }; \
+	done
+	@for mode in $(VIEW_MODES); do \
+	    VIEW_MODE=$$mode $(PNR_RUN) $(FLOW_LIB)/modes.tcl > $(FLOW_BUILD)/logs/modes_$$mode.log 2>&1 \
+	        || { tail -n 30 $(FLOW_BUILD)/logs/modes_$$mode.log; exit 1; }; \
+	done
+	@ls $(VIEWS_DIR)
+
+floorplan: $(FLOW_BUILD)/1_floorplan.odb
+pdn: $(FLOW_BUILD)/2_pdn.odb
+place: $(FLOW_BUILD)/3_place.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+groute: $(FLOW_BUILD)/5_groute.odb
+route: $(FLOW_BUILD)/5_route.odb
+finish: $(FLOW_BUILD)/6_final.gds
+eco: $(FLOW_BUILD)/7_eco.gds
+views: $(VIEWS_DIR)/$(FLOW_BLOCK).gds
+
+# Checks
+# flow-ci stops after placement on any fault of constraints, macros or supplies, and holds
+# the placed layout to the floorplan and scan plan.
+flow-check: $(FLOW_BUILD)/3_place.odb
+	@CHECK_STAGE=3_place $(PNR_RUN) $(FLOW_LIB)/check.tcl > $(FLOW_BUILD)/logs/check.log 2>&1 \
+	    || { grep -A2 '^FAULT\|rror' $(FLOW_BUILD)/logs/check.log; exit 1; }
+	@tail -n 1 $(FLOW_BUILD)/logs/check.log
+
+floorplan-check: $(FLOW_BUILD)/3_place.def
+	@CHECK_DEF=$(FLOW_BUILD)/3_place.def $(PNR_RUN) $(FLOW_BLOCK_DIR)/check_floorplan.tcl \
+	    > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1 \
+	    || { grep '^FAULT\|rror' $(FLOW_BUILD)/logs/check_floorplan.log; exit 1; }
+	@grep '^PASS\|^FIGURE' $(FLOW_BUILD)/logs/check_floorplan.log
+
+flow-ci: flow-check floorplan-check
+
+# The floorplan check must fail on a placed layout with one SRAM turned the wrong way.
+floorplan-check-test: $(FLOW_BUILD)/3_place.def
+	@mkdir -p $(BUILD)/tests
+	@CASE_DEF=$(BUILD)/tests/flipped_macro.def CASE_STAGE=3_place \
+	    $(PNR_RUN) tests/cases/flipped_macro.tcl > $(BUILD)/tests/flipped_macro.log 2>&1
+	@if CHECK_DEF=$(BUILD)/tests/flipped_macro.def $(PNR_RUN) $(FLOW_BLOCK_DIR)/check_floorplan.tcl \
+	        > $(BUILD)/tests/check_flipped_macro.log 2>&1; then \
+	    echo "floorplan check passed a flipped SRAM"; exit 1; \
+	fi
+	@grep '^FAULT' $(BUILD)/tests/check_flipped_macro.log
+	@echo "floorplan check failed on the flipped SRAM, as it must"
+
+# Early sign-off on the placed layout, in its own folder
+flow-early: $(FLOW_BUILD)/3_place.def
+	signoff run signoff/$(FLOW_BLOCK).toml --early $(FLOW_BUILD)/3_place.def --out $(BUILD)/signoff/$(FLOW_BLOCK).early
+
+# Layout picture of the last stage built
+flow-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(lastword $(sort $(wildcard $(FLOW_BUILD)/[0-9]_*.def))) \
+	    PICTURE_PNG=$(FLOW_BUILD)/layout.png openroad -exit $(FLOW_LIB)/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
+
+.PHONY: FORCE synth floorplan pdn place cts groute route finish eco views flow-check floorplan-check flow-ci \
+        floorplan-check-test flow-early flow-picture

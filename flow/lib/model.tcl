@@ -1,0 +1,17 @@
+# Timing model of the last layout at one corner
+
+source [file join [file dirname [info script]] common.tcl]
+set stage $::env(VIEW_STAGE)
+set corner $::env(VIEW_CORNER)
+set views_dir $::env(VIEWS_DIR)
+
+# With both corners loaded the fast model gets the slow clock-to-output, which hides hold at the
+# top, so each corner has a session of its own.
+set corners [list $corner]
+read_libraries
+read_db $build_dir/$stage.odb
+set clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+read_spef $build_dir/$stage.spef
+
+write_timing_model -library_name ddc_$corner -cell_name $design_top $views_dir/${design_top}_$corner.lib

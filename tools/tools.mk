@@ -37,3 +37,9 @@ tool-versions:
 	@$(EQUIV) --version
 
 .PHONY: tool-versions
+
+# Simulator options used by the testbench targets and the power checks
+SIM_SEED = --seed
+SIM_RANDOM_START = --two-state=random:1 --two-state-module ddc
+SIM_ACTIVITY = --activity
+SIM_ACTIVITY_SCOPE = --activity-scope

@@ -25,7 +25,7 @@ $(TB_FILELIST): $(TB_SOURCES)
 
 # Simulator: one run, or every run
 tb-sim: $(TB_FILELIST)
-	$(SIM_RUN) $(SIM_FILES_FLAG) $(TB_FILELIST) $(SIM_TOP_FLAG) $(TB_TOP) $(SIM_SEED_FLAG) $(SEED) \
+	$(SIM_RUN) $(SIM_FILE_LIST) $(TB_FILELIST) $(SIM_TOP) $(TB_TOP) $(SIM_SEED) $(SEED) \
 		$(TB_PLUSARGS) > $(TB_BUILD)/sim_$(TEST).log 2>&1; \
 		tail -n 3 $(TB_BUILD)/sim_$(TEST).log; tail -n 1 $(TB_BUILD)/sim_$(TEST).log | grep -qx 'BENCH PASS'
 
@@ -36,7 +36,7 @@ tb-sim-all:
 
 # Simulator from a random start state of the design
 tb-sim-random: $(TB_FILELIST)
-	$(SIM_RUN) $(SIM_FILES_FLAG) $(TB_FILELIST) $(SIM_TOP_FLAG) $(TB_TOP) $(SIM_SEED_FLAG) $(SEED) \
+	$(SIM_RUN) $(SIM_FILE_LIST) $(TB_FILELIST) $(SIM_TOP) $(TB_TOP) $(SIM_SEED) $(SEED) \
 		$(SIM_RANDOM_START) $(TB_PLUSARGS) > $(TB_BUILD)/sim_random_$(TEST).log 2>&1; \
 		tail -n 3 $(TB_BUILD)/sim_random_$(TEST).log; tail -n 1 $(TB_BUILD)/sim_random_$(TEST).log | grep -qx 'BENCH PASS'
 

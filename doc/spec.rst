@@ -85,7 +85,8 @@ The half-entry offset makes the four quadrants exact mirror images, so no
 entry for 90 degrees is needed and both outputs lie in -2047 to 2047.
 
 A write of NCO_FREQ takes effect on the phase step after the write is
-performed in the clk_dsp domain. The phase is continuous across the change.
+performed in the clk_dsp domain, so the phase of the sample after the first
+one taken with the new value is the first to change. The phase is continuous across the change.
 The testbench changes NCO_FREQ only while ``link_valid`` is low, so that the
 first sample to use the new step is known.
 
@@ -155,9 +156,12 @@ taps, a filter forms an output for each odd input index n = 1, 3, 5 and so on:
 
 ``A[n] = sum over j of h[j] * x[n - j]``
 
-HB1 takes v and gives ``y1 = sat18(floor((A + 2**16) / 2**17))``, where sat18
-clips to -2**17 and 2**17 - 1. HB2 takes y1 and passes its sum A2 at full
-precision to the rounding stage. We use one multiplier per component per
+HB1 takes v and gives ``y1 = floor((A + 2**16) / 2**17)``. HB2 takes y1 and
+passes its sum A2 at full precision to the rounding stage. No clip is needed
+in HB1. The mixer output is at most 2048 x sqrt(2) x 2047 / 256, about 23,166,
+in magnitude, because sine and cosine come from one angle, so v stays within
++-92,668, and the HB1 taps add up to 1.2325 in magnitude, which keeps y1 within
++-114,212, well inside 18 bits. We use one multiplier per component per
 filter, with the symmetric pairs added first. HB1 has at least four cycles
 for each output and three products. HB2 has at least eight and six products.
 
@@ -181,8 +185,11 @@ Rates
 ============== =============== =================== ===================
 
 The first output sample after an enable is the HB2 output for its input
-index 1, which depends on link samples 0 to 8R - 1. The output sequence is
-taken from the start, with no samples skipped for filter settling.
+index 1, which depends on link samples 0 to 4R - 1. The output sequence is
+taken from the start, with no samples skipped for filter settling. The front
+end has a fixed latency of 24 cycles from a sample at the carrier's input
+register to its output sample at the slot buffer, or 25 from the link pin,
+whatever the decimation and the gaps between valid cycles.
 
 Buffers and release
 ===================
@@ -271,10 +278,19 @@ stays set.
 Enable and disable
 ------------------
 
-Setting ENABLE clears the carrier's front end (fan-out register, NCO, mixer,
-CIC, both halfbands, rounding, pairing and the write bank) over 4 cycles with
-its clock gates open, takes DECIM, and then accepts samples. Clearing ENABLE
-stops the front end and drops the unreleased bank and the pairing register.
+Setting ENABLE clears the carrier's front end over 4 cycles with its clock
+gates open, takes DECIM, and then accepts samples. If ENABLE first reads 1 at
+the carrier in cycle t, DECIM is taken in t, the clear runs in t + 1 to t + 4,
+and the first sample taken is the first valid one in t + 5 or later. The
+clear resets the state that a sample reads: the NCO accumulator, the
+integrators, the decimation phase and comb history, the halfband delay lines
+(which read as zero until filled), the pairing register and the write bank.
+Pipeline registers that nothing reads before a new sample passes are left as
+they are.
+
+Clearing ENABLE stops the front end and drops the unreleased bank and the
+pairing register. If ENABLE falls in cycle d, a sample valid in d is still
+taken into the pipeline but never reaches a bank.
 A slot that has already been released keeps its read side, its SRAM clock
 and its arbiter grant until its TLAST beat has been accepted. An enable clear
 that comes during that time leaves the read side alone. The release sequence

@@ -1,0 +1,38 @@
+# Riverview DDC: RTL to GDS, hand-off views and sign-off
+
+SHELL := /bin/bash
+BUILD := build
+PYTHON_EXE ?= python3
+
+include tools/tools.mk
+include flow/flow.mk
+include tb/tb.mk
+include signoff/checks.mk
+
+SIGNOFF_CONFIG = signoff/ddc.toml
+
+all: views
+
+# Checks run on every landing
+ci: lock-check model-check ci-signoff flow-ci equiv-ci ci-early floorplan-check-test
+
+lock-check:
+	signoff lock
+
+model-check: vectors-check
+	$(PYTHON_EXE) model/gen_sincos_table.py --check
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
+
+ci-early: $(FLOW_BUILD)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def --out $(BUILD)/signoff/early
+
+# Full sign-off from a clean build: every stage, the ECO, the command and the project's own checks
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ddc
+	$(MAKE) own-checks
+
+own-checks: scan-shift reset-x vt-mix power-ratio
+
+.PHONY: all ci lock-check model-check ci-signoff ci-early signoff own-checks

@@ -1,0 +1,101 @@
+# Project checks beside sign-off: scan shift, reset unknowns, Vt mix and power ratios.
+# The simulator and router command lines come from tools/tools.mk.
+
+FLOW_BUILD_DIR ?= build/flow/ddc
+FINAL_NETLIST ?= $(FLOW_BUILD_DIR)/6_final.v
+FINAL_DEF ?= $(FLOW_BUILD_DIR)/6_final.def
+FINAL_SPEF ?= $(FLOW_BUILD_DIR)/6_final.spef
+SCAN_CHAINS ?= $(FLOW_BUILD_DIR)/scan_chains.rpt
+
+DFT_DIR ?= build/dft
+DFT_TIMEOUT ?= 1800
+POWER_TIMEOUT ?= 7200
+POWER_SDC ?= constraints/ddc_func.sdc
+
+CHECK_PYTHON ?= python3
+
+# Tool variables that these checks need
+dft_need = $(foreach name,$(1),$(if $(strip $($(name))),,$(error $(name) is not set; tools/tools.mk must define it)))
+dft_sim_tools = $(call dft_need,SIM_RUN SIM_NETLIST_FLAGS SIM_TOP SIM_FILE_LIST)
+
+# $(call dft_sim,TOP,FILE_LIST,LOG) simulates a netlist from an unknown start
+dft_sim = timeout $(DFT_TIMEOUT) $(SIM_RUN) $(SIM_NETLIST_FLAGS) $(SIM_TOP) $(1) $(SIM_FILE_LIST) $(2) \
+	> $(3) 2>&1 || { tail -n 20 $(3); echo "simulation failed or timed out, see $(3)"; exit 1; }
+
+# $(call dft_expect_failure,COMMAND,LOG,PATTERN) passes only if COMMAND fails with PATTERN in its output
+dft_expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "the damaged netlist passed"; exit 1; fi; \
+	cat $(2); grep -q '$(3)' $(2) || { echo "the failure is not the expected one: $(3)"; exit 1; }
+
+# Scan shift through every chain
+scan-shift: $(FINAL_NETLIST)
+	$(dft_sim_tools)
+	$(CHECK_PYTHON) signoff/scan_shift.py prepare --netlist $(FINAL_NETLIST) --out $(DFT_DIR)/scan_shift
+	$(call dft_sim,scan_shift_bench,$(DFT_DIR)/scan_shift/files.f,$(DFT_DIR)/scan_shift/sim.log)
+	$(CHECK_PYTHON) signoff/scan_shift.py check --out $(DFT_DIR)/scan_shift \
+		--log $(DFT_DIR)/scan_shift/sim.log $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS))
+
+# The same on a copy with one flop bypassed, which must fail
+scan-shift-bad: $(FINAL_NETLIST)
+	$(dft_sim_tools)
+	$(CHECK_PYTHON) signoff/scan_shift.py prepare --netlist $(FINAL_NETLIST) --out $(DFT_DIR)/scan_shift_bad \
+		--case tests/cases/scan_chain_skip.txt
+	$(call dft_sim,scan_shift_bench,$(DFT_DIR)/scan_shift_bad/files.f,$(DFT_DIR)/scan_shift_bad/sim.log)
+	$(call dft_expect_failure,$(CHECK_PYTHON) signoff/scan_shift.py check --out $(DFT_DIR)/scan_shift_bad \
+		--log $(DFT_DIR)/scan_shift_bad/sim.log $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)),$(DFT_DIR)/scan_shift_bad/check.log,^scan_shift: clk_dsp chains hold)
+
+# Control outputs known after reset, from an unknown start
+reset-x: $(FINAL_NETLIST)
+	$(dft_sim_tools)
+	$(CHECK_PYTHON) signoff/reset_x.py prepare --netlist $(FINAL_NETLIST) --out $(DFT_DIR)/reset_x
+	$(call dft_sim,reset_x_bench,$(DFT_DIR)/reset_x/files.f,$(DFT_DIR)/reset_x/sim.log)
+	$(CHECK_PYTHON) signoff/reset_x.py check --out $(DFT_DIR)/reset_x --log $(DFT_DIR)/reset_x/sim.log
+
+# The same with the clk_dsp reset pin cut off, which must fail
+reset-x-bad: $(FINAL_NETLIST)
+	$(dft_sim_tools)
+	$(CHECK_PYTHON) signoff/reset_x.py prepare --netlist $(FINAL_NETLIST) --out $(DFT_DIR)/reset_x_bad \
+		--case tests/cases/reset_dsp_tied_off.txt
+	$(call dft_sim,reset_x_bench,$(DFT_DIR)/reset_x_bad/files.f,$(DFT_DIR)/reset_x_bad/sim.log)
+	$(call dft_expect_failure,$(CHECK_PYTHON) signoff/reset_x.py check --out $(DFT_DIR)/reset_x_bad \
+		--log $(DFT_DIR)/reset_x_bad/sim.log,$(DFT_DIR)/reset_x_bad/check.log,^reset_x: m_axis_tvalid unknown)
+
+# SLVT share of the final layout
+vt-mix: $(FINAL_DEF)
+	$(CHECK_PYTHON) signoff/vt_mix.py $(FINAL_DEF) --results $(DFT_DIR)/vt_mix.txt
+
+# Power of the idle and partial runs against the workload, on the final netlist. The
+# activity files come from the simulator's command line, not from the testbench. A run that
+# finishes with failed checks still gives its activity, and the ratio check then fails on it.
+POWER_DIR := $(DFT_DIR)/power
+power_runs := workload idle partial
+
+$(POWER_DIR)/files.f: $(FINAL_NETLIST) $(wildcard signoff/*.py) tb/cells/fakeram_256x64.v
+	$(CHECK_PYTHON) signoff/power_ratio.py prepare --netlist $(FINAL_NETLIST) --out $(POWER_DIR)
+
+$(POWER_DIR)/%.saif: $(POWER_DIR)/files.f $(wildcard tb/*.sv tb/*.svh)
+	$(dft_sim_tools)
+	$(call dft_need,SIM_INCLUDE SIM_ACTIVITY SIM_ACTIVITY_SCOPE)
+	timeout $(POWER_TIMEOUT) $(SIM_RUN) $(SIM_NETLIST_FLAGS) $(SIM_TOP) ddc_tb $(SIM_FILE_LIST) $< \
+		$(SIM_INCLUDE) tb +test=$* $(SIM_ACTIVITY) $@.part $(SIM_ACTIVITY_SCOPE) ddc_tb.dut \
+		> $(POWER_DIR)/$*.sim.log 2>&1; \
+		grep -qxE 'BENCH (PASS|FAIL)' $(POWER_DIR)/$*.sim.log && test -s $@.part \
+		|| { tail -n 20 $(POWER_DIR)/$*.sim.log; echo "the $* run did not finish"; exit 1; }
+	mv $@.part $@
+
+$(POWER_DIR)/%.power: $(POWER_DIR)/%.saif $(FINAL_DEF) $(FINAL_SPEF) $(POWER_SDC) signoff/power_report.tcl
+	$(call dft_need,PNR_RUN)
+	POWER_DEF=$(FINAL_DEF) POWER_SPEF=$(FINAL_SPEF) POWER_SDC=$(POWER_SDC) POWER_ACTIVITY=$< \
+		POWER_SCOPE=ddc_tb/dut POWER_REPORT=$@.part timeout $(POWER_TIMEOUT) \
+		$(PNR_RUN) signoff/power_report.tcl > $(POWER_DIR)/$*.power.log 2>&1 \
+		|| { tail -n 20 $(POWER_DIR)/$*.power.log; exit 1; }
+	mv $@.part $@
+
+power-ratio: $(foreach run,$(power_runs),$(POWER_DIR)/$(run).power)
+	$(CHECK_PYTHON) signoff/power_ratio.py check --out $(POWER_DIR) --results $(DFT_DIR)/power_ratio.txt \
+		--netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF)
+
+.SECONDARY: $(foreach run,$(power_runs),$(POWER_DIR)/$(run).saif)
+
+dft-checks: scan-shift scan-shift-bad reset-x reset-x-bad vt-mix power-ratio
+
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad vt-mix power-ratio dft-checks

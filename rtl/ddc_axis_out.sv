@@ -94,10 +94,10 @@ module ddc_axis_out #(
   end
 
   always_ff @(posedge clk) begin
+    // The last carrier counts as the last one served, so carrier 0 goes first.
     if (rst) begin
       granted <= 1'b0;
-      owner <= '0;
-      owner[NUM_CARRIERS-1] <= 1'b1;
+      owner <= {1'b1, {(NUM_CARRIERS-1){1'b0}}};
     end else if (push) begin
       granted <= ~push_last;
       owner <= select;

@@ -29,7 +29,7 @@ module ddc_slot_buffer (
   // copy registers. The counter load and the early decision take two more, so
   // the counter starts at the offset less four and the release falls exactly
   // on strobe plus offset.
-  localparam logic [14:0] STROBE_PATH_CYCLES = 15'd4;
+  localparam logic [14:0] COUNTED_CYCLES = 15'd4;
 
   // Release sequence
   logic [14:0] countdown;
@@ -94,7 +94,7 @@ module ddc_slot_buffer (
     if (rst || !enable) begin
       sequence_active <= 1'b0;
       first_pending <= 1'b0;
-    end else if (strobe) begin
+    end else if (strobe_taken) begin
       sequence_active <= 1'b1;
       first_pending <= 1'b1;
     end else if (point_next) begin
@@ -106,8 +106,8 @@ module ddc_slot_buffer (
   // the release decision path. A reload with the period is never zero.
   always_ff @(posedge clk) begin
     if (strobe_taken) begin
-      countdown <= release_offset - STROBE_PATH_CYCLES;
-      count_zero <= release_offset == STROBE_PATH_CYCLES;
+      countdown <= release_offset - COUNTED_CYCLES;
+      count_zero <= release_offset == COUNTED_CYCLES;
       period <= slot_period;
     end else if (point_next) begin
       countdown <= period - 15'd1;

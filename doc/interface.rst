@@ -42,7 +42,10 @@ Ports
 ================== ====== ======== ========= =============================================
 
 Each sample word is {Q[15:0], I[15:0]}. A beat carries two consecutive
-samples of one carrier, the earlier in ``m_axis_tdata[31:0]``.
+samples of one carrier, the earlier in ``m_axis_tdata[31:0]``. TVALID, TDEST,
+TUSER and TLAST are reset to 0, and TDATA is not reset. ``link_resync`` is
+high from 6 clk_dsp cycles after ``dsp_rst_n`` falls until 6 cycles after it
+rises, and while RESYNC is set.
 
 Register map
 ============
@@ -65,8 +68,14 @@ Carrier c (0 to 3) has its registers at 0x100 + 0x20 * c.
  +0x14      STATUS            dsp     0x0       W1C: 0 OVERFLOW, 1 LATE, 2 MISSED
 ========== ================= ======= ========= ==========================================
 
-DSP_IN_RESET is the clk_dsp reset as seen through its synchronizer on pclk.
-It reads 1 from ``presetn`` until the clk_dsp reset has been seen to end.
+DSP_IN_RESET is the clk_dsp reset pin as seen live through its 2-stage
+synchronizer on pclk. It reads 0 within 2 pclk cycles after ``dsp_rst_n``
+rises, and when it reads 0 the clk_dsp domain is already out of reset.
+
+Only the field is checked on a write. Bits outside the field are ignored, so
+a RELEASE_OFFSET write of 0x0001_0004 sets 4, and one of 0x8000_0003 is
+refused because its field is 3. STATUS writes are never refused. PRDATA is 0
+in the response to a write.
 
 A read of a RW register returns the value last written, whether or not it has
 taken effect yet. DECIM takes effect at the next enable, RELEASE_OFFSET and
@@ -80,21 +89,30 @@ PSLVERR is high, and nothing changes, for:
 
 - an address that is not in the map, including the registers of carrier 4 and
   above, or with ``apb_paddr[1:0]`` not 0;
-- a write to ID or BRIDGE_STATUS (answered with no wait state);
+- a write to ID or BRIDGE_STATUS (answered with no wait state, like reads of
+  them);
 - a write of DECIM 3, of RELEASE_OFFSET below 4, or of SLOT_PERIOD below 16;
 - any access to a clk_dsp register while the clk_dsp domain is in reset.
 
-Read data is 0 with an error.
+Read data is 0 with an error. Only ID and BRIDGE_STATUS are decoded on the
+pclk side. Every other address, including unmapped and misaligned ones and
+the registers of absent carriers, crosses the bridge and gets its PSLVERR
+from the clk_dsp side after the usual 3 wait states.
 
 APB timing
 ==========
 
 The slave follows APB3. ID and BRIDGE_STATUS complete in the first ACCESS
-cycle. A clk_dsp register takes about 5 pclk cycles through the bridge, and
-PREADY is low until then. The slave takes an access from the SETUP cycle, or
-from the first ACCESS cycle if it missed SETUP. PREADY is low in every cycle
-in which the pclk reset copy is asserted, which lasts 3 pclk cycles after
-``presetn`` rises, and an access then waits.
+cycle. A clk_dsp register takes 5 pclk cycles through the bridge (3 wait
+states), and PREADY is low until then. The slave takes an access from PSEL,
+in the SETUP cycle, or in the first ACCESS cycle if it missed SETUP, so
+``apb_penable`` is not read. PREADY comes from a flop that is held low while
+the pclk reset copy is asserted, which lasts until 2 or 3 pclk cycles after
+``presetn`` rises, depending on where in the cycle it rises. An access that
+starts in the first cycle after ``presetn`` rises therefore waits at least 2
+cycles. The APB master is expected to be reset by ``presetn`` too. An access
+that it keeps presenting through the reset is taken again as a new access
+once the reset copy ends.
 
 Collisions
 ==========
@@ -120,8 +138,9 @@ other. They can meet the hardware in these places, with these outcomes:
                                        s + 2 still happens.
  clk_dsp reset during a bridged access The access ends with PSLVERR and no effect,
                                        or, if it was performed before the reset,
-                                       with its normal response. It never acts
-                                       twice.
+                                       with its normal response. If it reaches
+                                       clk_dsp after the reset has ended, it is
+                                       performed normally. It never acts twice.
  presetn during a bridged access       The pclk side abandons it. The clk_dsp side
                                        may still perform it once.
 ===================================== =============================================

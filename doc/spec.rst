@@ -216,7 +216,10 @@ that strobe. The carrier's release points are
 
 until the next strobe starts a new sequence. O is at least 4 and P at least
 16 (smaller values are refused at the register). O may be set above P, in
-which case the first release comes at s + O all the same.
+which case the first release comes at s + O all the same. O and P are taken
+from the registers in cycle s + 2, when the strobe reaches the carrier's copy
+register, so a write that lands in that cycle or later waits for the next
+strobe.
 
 A strobe in cycle s' cancels the release points of the earlier sequence from
 cycle s' + 3 on. Points up to s' + 2 still happen, because by then they have
@@ -228,13 +231,17 @@ fills its bank first, later samples are dropped and counted as OVERFLOW.
 
 Strobes are ignored while a carrier is disabled. After an enable, the carrier
 writes samples into its first bank, and the first strobe starts its release
-sequence.
+sequence. A strobe during the 4 clear cycles is accepted. If ENABLE reads 0
+at the carrier in r - 1 the point is dropped, and if it first reads 0 in r
+the slot is still released.
 
 At a release point the banks swap: the bank just written becomes the slot to
 send, and the other bank becomes the write bank, starting at word 0. A sample
 that is still waiting for its pair stays in the pairing register and is
-written into the new bank. The slot's length is the number of words written.
-An empty slot sends nothing.
+written into the new bank. A word belongs to the slot released at r when its
+second sample reached the slot buffer in r - 2 or earlier, and a word
+completed in r - 1 goes to the new bank. The slot's length is the number of
+words written. An empty slot sends nothing, though the banks still swap.
 
 Release latency
 ---------------
@@ -252,7 +259,9 @@ Output arbiter
 A slot leaves as one packet: TDEST is the carrier number, TUSER is high on
 its first beat and TLAST on its last. The arbiter grants whole slots, round
 robin among the carriers that have a released slot with a word at their FIFO
-head, starting after the carrier that sent last. Beats of different carriers
+head, starting after the carrier that sent last (carrier 0 first after
+reset). The grant passes on once the TLAST word has entered the port
+register or the skid register. Beats of different carriers
 never interleave. The port register doubles as the main stage of a skid
 buffer, so TREADY loads only that buffer's control. TVALID, once high, stays
 high with TDATA, TDEST, TUSER and TLAST unchanged until TREADY is high.
@@ -262,15 +271,20 @@ Status counts
 
 Three cases set sticky STATUS bits of the carrier.
 
-- LATE: a release point comes while the read bank still has words that have
-  not been read from the SRAM. The release is deferred to the cycle after the
-  bank's last read, and then happens as above, with r taken as that cycle.
-  A second release point that comes while one is deferred merges with it.
-- OVERFLOW: an output sample arrives while the write bank holds 256 words.
-  The sample is dropped. The pairing register is empty then, so no half word
-  is left behind.
+- LATE: a release point comes while a read of the previous slot is still to
+  be issued (in r or later). The release is deferred to the cycle after the
+  slot's last read is issued, and then happens as above, with r taken as that
+  cycle. With TREADY high, the deferred slot's first beat follows the old
+  slot's TLAST beat in the next cycle. A second release point that comes
+  while one is deferred merges with it and sets LATE again. A new strobe does
+  not cancel a deferred release.
+- OVERFLOW: the second sample of a pair arrives while the write bank already
+  holds 256 words. Both samples of the pair are dropped. The first sample of
+  a pair is always taken into the pairing register, so at SLOT_PERIOD = 512
+  times the decimation a full-rate link never overflows, whatever the pairing
+  phase at the release.
 - MISSED: a strobe cancels the first release point of the previous sequence
-  before it happened.
+  before it happened. A deferred first point counts as having happened.
 
 If an event sets a bit in the same cycle as a write of 1 clears it, the bit
 stays set.
@@ -311,8 +325,12 @@ synchronized acknowledge, and PSLVERR is the returned error bit. A bridged
 access takes about 5 pclk cycles.
 
 A reset of one side alone must never look like a toggle to the other. The
-request and acknowledge flops and the held words are reset only when both
-resets are asserted together. While the clk_dsp side is in reset it answers
+request flop and the held words on each side are reset only when both resets
+are asserted together. The acknowledge flop has no reset at all. It copies
+the synchronized request in every cycle, so it follows the request after any
+mix of resets without replaying an access. Cleared held words are a read of
+address 0x000, which the clk_dsp side refuses, so a request that a joint
+reset clears after clk_dsp has left reset arrives as a harmless refused read. While the clk_dsp side is in reset it answers
 each request at once with the error bit set and no effect. The pclk side
 starts a transfer only when request and acknowledge are equal, so an answer
 still in flight after its own reset is absorbed first. PREADY comes from a
@@ -345,22 +363,26 @@ synchronizer, so that the bridge can abandon a transfer whose far side has
 gone into reset. Because the synchronizers also delay the assertion, each
 reset must be held low for a minimum time:
 
-================= ========================================================
- Reset             Minimum low time
-================= ========================================================
- ``dsp_rst_n``     4 pclk cycles (40 ns), which also covers the 3-stage
-                   synchronizer, two copy stages and the 4-cycle clear on
-                   clk_dsp many times over. The pclk side needs 2 cycles to
-                   see it and 2 more to act on it.
- ``presetn``       4 pclk cycles (40 ns): 2 for the synchronizer, 1 for the
-                   copy and 1 for the registers, and clk_dsp sees it within
-                   3 of its own cycles.
-================= ========================================================
+Both resets must be held low for at least 4 pclk cycles (40 ns), with both
+clocks running. The depth of a synchronizer delays a reset but does not
+lengthen the low time that it needs. What sets the length is the power-up
+case with both resets low. The pclk side must sample ``presetn`` low at three
+consecutive edges: two carry it through the synchronizer and the copy, so the
+request and held words clear at the next edge, and the copy must then stay
+asserted while the acknowledge returns through its own two stages, so that
+the bridge is idle when the first access is taken. Three clean edges at any
+phase need more than three periods plus setup and hold, which gives four. A
+reset of one domain alone needs only one sampled pclk edge (20 ns), and we
+keep the one rule of 40 ns for both. On clk_dsp, 40 ns is 42 cycles, far
+more than the 3-stage synchronizer, two copy stages and the 4-cycle clear
+need.
 
 A reset of one domain alone does the following. ``dsp_rst_n`` disables every
 carrier, clears all clk_dsp registers (including LINK_CTRL and STATUS), drops
 TVALID, drives ``link_resync`` high and makes the bridge answer every access
-to a clk_dsp register with PSLVERR. ``presetn`` clears the APB slave, holds
+to a clk_dsp register with PSLVERR. ``link_resync`` rises 6 clk_dsp cycles after
+``dsp_rst_n`` falls (3 synchronizer stages, 2 copy stages and its own output
+register). ``presetn`` clears the APB slave, holds
 PREADY low and leaves the clk_dsp domain running. A transfer in flight at
 either reset completes with PSLVERR or is abandoned, and never acts twice.
 
@@ -409,4 +431,7 @@ four carriers at DECIM 0 and SLOT_PERIOD 2,048. It prints ``FIGURE
 output_msps X``, the output samples handed over between two release points of
 carrier 0 at least 32,768 cycles apart, divided by the simulated time between
 them, and fails if any OVERFLOW, LATE or MISSED bit is set. The target is
-491.52.
+491.52. Note that the nominal rate at 941 ps is 491.61 MS/s, only 0.018%
+above the target, while one word per carrier of rounding over 32,768 cycles
+is 0.026%. The bench therefore measures over 65,536 cycles (32 slot periods),
+where the worst case is 491.528.

@@ -1571,10 +1571,12 @@ module ddc_tb;
     expect_port_silent(3 * 1024, "empty banks");
 
     // every carrier forgets its sequence at a disable, and a strobe while
-    // disabled starts nothing
+    // disabled starts nothing; the last carrier uses the smallest offset
     write_register(carrier_address(0, REG_RELEASE_OFFSET), 20);
     shadow_offset[0] = 15'd20;
-    for (int c = 1; c < NUM_CARRIERS; c++) set_carrier(c, 2'(c % 3), 32'h0A000000 * c, 20 + 250 * c, 1024);
+    for (int c = 1; c < NUM_CARRIERS; c++) begin
+      set_carrier(c, 2'(c % 3), 32'h0A000000 * c, c == NUM_CARRIERS - 1 ? 4 : 20 + 250 * c, 1024);
+    end
     for (int c = 1; c < NUM_CARRIERS; c++) enable_carrier(c);
     link_mode = LINK_FULL;
     strobe_now();
@@ -1817,25 +1819,35 @@ module ddc_tb;
     end
     expect_register(ADDR_LINK_CTRL, 32'h0, "LINK_CTRL after misaligned writes");
 
-    // sticky status: MISSED on carrier 1, cleared only by its own bit
-    write_register(carrier_address(1, REG_DECIM), 32'h0);
-    shadow_decim[1] = 2'd0;
-    set_carrier(1, 2'd0, 32'h0, 1000, 2048);
-    enable_carrier(1);
+    // sticky status: MISSED on carriers 1 and 2, each cleared only by its
+    // own bit of its own register
+    for (int c = 1; c < 3; c++) begin
+      write_register(carrier_address(c, REG_DECIM), 32'h0);
+      shadow_decim[c] = 2'd0;
+      set_carrier(c, 2'd0, 32'h0, 1000, 2048);
+      enable_carrier(c);
+    end
     strobe_now();
     dsp_cycles(100);
     strobe_now();
     dsp_cycles(20);
-    expect_status(1, MISSED, 3'b111, "second strobe before the first release");
     for (int c = 0; c < NUM_CARRIERS; c++) begin
-      if (c != 1) expect_status(c, 3'b000, 3'b111, "a carrier beside a MISSED on carrier 1");
+      if (c == 1 || c == 2) expect_status(c, MISSED, 3'b111, "second strobe before the first release");
+      else expect_status(c, 3'b000, 3'b111, "a carrier beside MISSED on carriers 1 and 2");
     end
     write_register(carrier_address(1, REG_STATUS), 32'h3);
     expect_status(1, MISSED, 3'b111, "W1C of the other bits");
     write_register(carrier_address(1, REG_STATUS), 32'h4);
     missed_expected[1] = 1'b0;
     expect_status(1, 3'b000, 3'b111, "W1C of MISSED");
+    expect_status(2, MISSED, 3'b111, "carrier 2 after a W1C on carrier 1");
+    dsp_cycles(500);
+    expect_status(2, MISSED, 3'b111, "carrier 2 held");
+    write_register(carrier_address(2, REG_STATUS), 32'h4);
+    missed_expected[2] = 1'b0;
+    expect_status(2, 3'b000, 3'b111, "W1C of MISSED on carrier 2");
     disable_carrier(1);
+    disable_carrier(2);
     expect_register(carrier_address(1, REG_CTRL), 32'h0, "CTRL after disable");
   endtask
 

@@ -12,6 +12,7 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 PNR = laypnr
 PNR_FLAGS = -exit -no_init -no_splash -threads $(FLOW_THREADS)
 PNR_RUN = $(PNR) $(PNR_FLAGS)
+export PNR_HOOKS = $(TOOLS_DIR)/layout.tcl
 
 # Simulation: four-state, compiled and run in one call. Netlists run from X with the kit's
 # cell models and no specify blocks.
@@ -43,3 +44,5 @@ SIM_SEED = --seed
 SIM_RANDOM_START = --two-state=random:1 --two-state-module ddc
 SIM_ACTIVITY = --activity
 SIM_ACTIVITY_SCOPE = --activity-scope
+
+include $(TOOLS_DIR)/equiv.mk

@@ -26,7 +26,7 @@ export FLOW_NETLIST = $(NETLIST)
 export FLOW_SCAN_REPLACE = $(FLOW_LIB)/scan_replace.tcl
 export FLOW_SCAN_STITCH = $(FLOW_LIB)/scan_stitch.tcl
 
-STAGE_COMMON = $(FLOW_LIB)/common.tcl $(FLOW_BLOCK_DIR)/setup.tcl $(SDC_FILES)
+STAGE_COMMON = $(FLOW_LIB)/common.tcl $(FLOW_BLOCK_DIR)/setup.tcl $(PNR_HOOKS) $(SDC_FILES)
 
 .DELETE_ON_ERROR:
 FORCE:
@@ -107,7 +107,9 @@ $(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/7_eco.def $(FLOW_BUILD)/7_eco.v $(FLOW_BUI
 
 # Hand-off views
 # They come from the ECO's layout once that stage has been run, and from the final stage until
-# then. Naming the ECO's database as a prerequisite keeps it in step with the final stage.
+# then. Naming the ECO's database as a prerequisite keeps it in step with the final stage. The
+# views target chooses the stage in a make of its own, so that an ECO run earlier in the same
+# call (make eco views) is seen.
 VIEWS_DIR = $(BUILD)/views
 VIEW_STAGE = $(if $(wildcard $(FLOW_BUILD)/7_eco.odb),7_eco,6_final)
 VIEW_CORNERS = ss ff
@@ -143,7 +145,9 @@ groute: $(FLOW_BUILD)/5_groute.odb
 route: $(FLOW_BUILD)/5_route.odb
 finish: $(FLOW_BUILD)/6_final.gds
 eco: $(FLOW_BUILD)/7_eco.gds
-views: $(VIEWS_DIR)/$(FLOW_BLOCK).gds
+views:
+	@$(MAKE) --no-print-directory view-files
+view-files: $(VIEWS_DIR)/$(FLOW_BLOCK).gds
 
 # Checks
 # flow-ci stops after placement on any fault of constraints, macros or supplies, and holds
@@ -177,10 +181,12 @@ floorplan-check-test: $(FLOW_BUILD)/3_place.def
 flow-early: $(FLOW_BUILD)/3_place.def
 	signoff run signoff/$(FLOW_BLOCK).toml --early $(FLOW_BUILD)/3_place.def --out $(BUILD)/signoff/$(FLOW_BLOCK).early
 
-# Layout picture of the last stage built
+# Layout picture of the last stage built, 600 pixels wide, with its colours reduced to keep the
+# file small enough for the README
 flow-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(lastword $(sort $(wildcard $(FLOW_BUILD)/[0-9]_*.def))) \
 	    PICTURE_PNG=$(FLOW_BUILD)/layout.png openroad -exit $(FLOW_LIB)/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
+	convert $(FLOW_BUILD)/layout.png -colors 64 $(FLOW_BUILD)/layout.png
 
-.PHONY: FORCE synth floorplan pdn place cts groute route finish eco views flow-check floorplan-check flow-ci \
+.PHONY: FORCE synth floorplan pdn place cts groute route finish eco views view-files flow-check floorplan-check flow-ci \
         floorplan-check-test flow-early flow-picture

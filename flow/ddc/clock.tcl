@@ -1,7 +1,6 @@
 # Clock trees of clk_dsp and pclk
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$pnr_options(clock_tree)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

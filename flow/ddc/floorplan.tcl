@@ -24,15 +24,28 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# Core area is (scan cell area + SRAM area) / 0.54, as a 1.6:1 rectangle with the long side
-# north-south, on whole sites and rows.
-set core_area [expr {($cell_area + $sram_area) / $start_utilization}]
-set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_aspect * $core_width / $row_height) * $row_height}]
+# Until RTL freeze the core follows the netlist: (scan cell area + SRAM area) / 0.54, as a 1.6:1
+# rectangle with the long side north-south, on whole sites and rows. At freeze the figures of
+# that run are set here as core_width and core_height (um, on whole sites and rows), and from
+# then on the outline stays put while the netlist changes.
+# Frozen at RTL freeze from run 006: scan cell area 8,678 um2 and SRAMs 5,618 um2 at 54%
+set core_width 128.736
+set core_height 206.010
+if {[info exists core_width] && [info exists core_height]} {
+    if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+            || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+        error "the fixed core of $core_width x $core_height um is not on whole sites and rows"
+    }
+} else {
+    set core_area [expr {($cell_area + $sram_area) / $start_utilization}]
+    set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
+    set core_height [expr {round($core_aspect * $core_width / $row_height) * $row_height}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "Floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $sram_area $core_width $core_height $die_width $die_height]
+puts [format "Floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.3f" \
+    $cell_area $sram_area $core_width $core_height $die_width $die_height \
+    [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

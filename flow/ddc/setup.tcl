@@ -111,10 +111,16 @@ set setup_margin 10
 set hold_margin 5
 
 # Routing
-# Detailed routing starts only from a global route within these slacks. Repair after routing
-# aims a little further than sign-off, whose extraction of the same wires differs by a few ps.
+# Detailed routing starts only from a global route within these slacks. Repair on the routed
+# wires aims past 10 ps, because sign-off read hold up to 0.7 ps worse than the flow on the same
+# wires, and the nets that the repair reroutes lose a little more.
 set route_layer_adjustment 0.25
 set route_gate_setup 20
 set route_gate_hold 5
 set routed_setup_margin 10
-set routed_hold_margin 10
+set routed_hold_margin 12
+
+# ECO
+# The ECO mends only what the final layout misses by these margins on its own extraction.
+set eco_setup_margin 5
+set eco_hold_margin 5

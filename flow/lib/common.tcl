@@ -5,6 +5,12 @@ source $::env(FLOW_BLOCK_DIR)/setup.tcl
 set build_dir $::env(FLOW_BUILD_DIR)
 set_thread_count $::env(FLOW_THREADS)
 
+# Options that the router adds to OpenROAD's commands come from its hook file, if it has one.
+array set pnr_options {clock_tree {} routed_hold {} eco_hold {} eco_setup {}}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+}
+
 proc read_libraries {} {
     global corners corner_tag vt_tags lib_dir sram_lib tech_lef cell_lefs macro_lefs
     define_corners {*}$corners
@@ -73,4 +79,102 @@ proc report_corners {} {
             [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
         report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner
     }
+}
+
+# Placed cells without fill, decap, taps and SRAMs, with their area and threshold mix
+proc report_cells {} {
+    set physical [concat $::filler_cells $::tap_cell]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    set area 0.0
+    array set by_vt {L 0 R 0 SL 0}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getName] in $physical} {
+            continue
+        }
+        incr count
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+        if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> vt]} {
+            incr by_vt($vt)
+        }
+    }
+    puts [format "cells: %d placed, %.1f um2, LVT %.1f%% RVT %.1f%% SLVT %.1f%%" $count $area \
+        [expr {100.0 * $by_vt(L) / $count}] [expr {100.0 * $by_vt(R) / $count}] [expr {100.0 * $by_vt(SL) / $count}]]
+}
+
+# Cells by name, with master, place, orientation and the nets that they touch
+proc layout_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                lappend nets [$net getName]
+            }
+        }
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    }
+    return $cells
+}
+
+# After edits inside an incremental global route: legalizes the new and changed cells with all
+# others held, and takes the wires off every net that such a cell touches, so that detailed
+# routing routes those nets alone. Returns the nets.
+proc release_changed_nets {before} {
+    set block [ord::get_db_block]
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+
+    set after [layout_cells]
+    set changed 0
+    set touched {}
+    dict for {name cell} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $cell} {
+            incr changed
+            lappend touched {*}[lindex $cell 3]
+            if {[dict exists $before $name]} {
+                lappend touched {*}[lindex [dict get $before $name] 3]
+            }
+        }
+    }
+    dict for {name cell} $before {
+        if {![dict exists $after $name]} {
+            incr changed
+            lappend touched {*}[lindex $cell 3]
+        }
+    }
+    set touched [lsort -unique $touched]
+    foreach name $touched {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts [format "edits: %d cells added, removed or changed, %d nets to route again" $changed [llength $touched]]
+    return $touched
+}
+
+proc route_signals {report} {
+    lassign [split $::signal_layers -] bottom_layer top_layer
+    detailed_route -output_drc $report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+}
+
+proc extract_and_read {spef} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $spef
+    read_extracted $spef
 }

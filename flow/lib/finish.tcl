@@ -14,9 +14,8 @@ write_verilog $build_dir/6_final.v
 save_stage 6_final
 merge_gds 6_final
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/6_final.spef
-read_extracted $build_dir/6_final.spef
+extract_and_read $build_dir/6_final.spef
 report_corners
 report_clock_skew
 report_design_area
+report_cells

@@ -8,4 +8,10 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width 1200 $::env(PICTURE_PNG)
+# Cells, SRAMs and clock wires only, so that the columns and the carriers' logic stand out
+save_image -width 600 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} \
+    -display_option {Instances/Physical/Fill\ cell false} \
+    $::env(PICTURE_PNG)

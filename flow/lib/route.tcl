@@ -5,22 +5,26 @@ load_stage 5_groute
 set clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $build_dir/route_drc.rpt \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+route_signals $build_dir/route_drc.rpt
 
 # Timing as first routed
-extract_parasitics -ext_model_file $rcx_rules -exact
-write_spef $build_dir/5_route_first.spef
-read_extracted $build_dir/5_route_first.spef
+extract_and_read $build_dir/5_route.spef
 report_corners
 
-# Post-route repair
-# Each round repairs on the extracted wires, reroutes only what it touched and extracts again.
-# Rounds that make timing worse are taken back.
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-    -extract_args [list -ext_model_file $rcx_rules -exact] \
-    -route_args [list -output_drc $build_dir/route_drc.rpt]
+# Repair on extracted wires
+# Repaired cells are legalized with the rest held in place, and only the nets that they touch
+# are routed again.
+set before [layout_cells]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $routed_setup_margin
+repair_timing -hold -hold_margin $routed_hold_margin {*}$pnr_options(routed_hold)
+set touched [release_changed_nets $before]
+global_route -end_incremental
+if {[llength $touched]} {
+    route_signals $build_dir/route_drc.rpt
+    extract_and_read $build_dir/5_route.spef
+}
 report_corners
 report_design_area
 

@@ -1,0 +1,7 @@
+run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,placed cells,notes
+001,2026-12-25,uncommitted,6_final,22.0,0.0,5.0,0,0,,,first run to GDS; the finish stage timed it without parasitics and printed +50.2 ps setup and -8.1 ps hold; figures here are from its own SPEF read at each corner
+002,2026-12-25,uncommitted,6_final,29.1,0.0,11.0,0,0,9431.0,59644,repair on extracted wires after routing (1242 hold buffers); sign-off timing group PASS with setup +34.1 ps (SS) and hold +10.6 ps (FF)
+003,2026-12-25,uncommitted,7_eco,34.1,0.0,11.7,0,0,9281.6,57896,first ECO stage run: no edits; a copy with the ECO margins raised added 523 hold buffers and rerouted 2268 nets with no router violation
+004,2026-12-25,uncommitted,7_eco,30.0,0.0,10.9,0,0,9306.4,57727,RTL with the slot buffer fix; hand-off views written; sign-off timing group PASS with setup +36.9 ps and hold +10.7 ps
+005,2026-12-25,uncommitted,7_eco,30.0,0.0,9.9,0,0,9216.8,56525,post-route repair in OpenROAD commands with router options from the tool hook; 50 hold buffers after routing in place of 1252; sign-off setup +36.9 ps and hold +9.2 ps
+006,2026-12-25,uncommitted,7_eco,30.0,0.0,11.7,0,0,9231.4,56724,routed hold margin 12 ps: 249 hold buffers after routing; sign-off timing group PASS with setup +37.0 ps (SS) and hold +11.2 ps (FF); views and picture from this run

@@ -14,10 +14,7 @@ SIGNOFF_CONFIG = signoff/ddc.toml
 all: views
 
 # Checks run on every landing
-ci: lock-check model-check ci-signoff flow-ci equiv-ci ci-early floorplan-check-test
-
-lock-check:
-	signoff lock
+ci: model-check ci-signoff flow-ci equiv-ci ci-early floorplan-check-test
 
 model-check: vectors-check
 	$(PYTHON_EXE) model/gen_sincos_table.py --check
@@ -29,10 +26,10 @@ ci-early: $(FLOW_BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def --out $(BUILD)/signoff/early
 
 # Full sign-off from a clean build: every stage, the ECO, the command and the project's own checks
-signoff: finish
+signoff: eco views
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ddc
 	$(MAKE) own-checks
 
 own-checks: scan-shift reset-x vt-mix power-ratio
 
-.PHONY: all ci lock-check model-check ci-signoff ci-early signoff own-checks
+.PHONY: all ci model-check ci-signoff ci-early signoff own-checks

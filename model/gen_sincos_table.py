@@ -86,7 +86,16 @@ def render():
 
 def main():
     default = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "ddc_sincos.sv"
-    target = pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else default
+    arguments = [word for word in sys.argv[1:] if word != "--check"]
+    target = pathlib.Path(arguments[0]) if arguments else default
+
+    # --check compares the committed file with a fresh rendering
+    if "--check" in sys.argv[1:]:
+        if not target.is_file() or target.read_text() != render():
+            sys.exit(f"{target} differs from the table that this script generates")
+        print(f"{target} matches the generated table")
+        return
+
     target.write_text(render())
 
 

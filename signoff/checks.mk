@@ -2,9 +2,9 @@
 # The simulator and router command lines come from tools/tools.mk.
 
 FLOW_BUILD_DIR ?= build/flow/ddc
-FINAL_NETLIST ?= $(FLOW_BUILD_DIR)/6_final.v
-FINAL_DEF ?= $(FLOW_BUILD_DIR)/6_final.def
-FINAL_SPEF ?= $(FLOW_BUILD_DIR)/6_final.spef
+FINAL_NETLIST ?= $(FLOW_BUILD_DIR)/7_eco.v
+FINAL_DEF ?= $(FLOW_BUILD_DIR)/7_eco.def
+FINAL_SPEF ?= $(FLOW_BUILD_DIR)/7_eco.spef
 SCAN_CHAINS ?= $(FLOW_BUILD_DIR)/scan_chains.rpt
 
 DFT_DIR ?= build/dft

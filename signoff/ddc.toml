@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/ddc.v"
-def = "build/flow/ddc/6_final.def"
-gds = "build/flow/ddc/6_final.gds"
+def = "build/flow/ddc/7_eco.def"
+gds = "build/flow/ddc/7_eco.gds"
 
 # Modes
 [[mode]]

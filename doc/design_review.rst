@@ -24,9 +24,10 @@ run, named in the last column.
      - serious
      - Releases repeat at RELEASE_OFFSET + k x SLOT_PERIOD after each strobe,
        with SLOT_PERIOD at most 512 times the total decimation.
-     - Bench runs ``workload`` (SLOT_PERIOD 2,048, no OVERFLOW) and
-       ``release`` (largest SLOT_PERIOD of each decimation, a strobe that cuts
-       a period short).
+     - Bench runs ``workload`` (SLOT_PERIOD 2,048, no OVERFLOW),
+       ``slot_limits`` (largest SLOT_PERIOD of each decimation, and one past
+       it that must overflow) and ``release`` (a strobe that cuts a period
+       short or stretches it).
    * - The throughput figure could not fail. Output samples over accepted
        samples times 983.04 gives 491.52 for any design that loses nothing.
      - serious
@@ -52,8 +53,9 @@ run, named in the last column.
        are asserted. The clk_dsp side in reset answers with an error bit, and
        the pclk side starts only when request and acknowledge are equal.
      - ``resets``: each reset alone in mid-access in each cycle of a bridge
-       transfer, both together at minimum length from a random start, and an
-       access in the first cycle after each reset ends.
+       transfer, both together at minimum length, and an access in the first
+       cycle after each reset ends. Sign-off's gate simulation repeats every
+       run from three random start states and from all ones.
    * - Disabling a carrier in mid-slot stopped its SRAM clock, so TVALID fell
        before TLAST and the arbiter hung. A quick re-enable cleared the read
        pointer of a slot still being sent.
@@ -67,8 +69,8 @@ run, named in the last column.
      - serious
      - PREADY comes from a flop held low during the pclk reset copy, and the
        bridge starts from SETUP or ACCESS.
-     - ``regs`` and ``resets``: accesses in each of the first pclk cycles
-       after presetn rises, with reads checked.
+     - ``registers`` and ``resets``: accesses in each of the first pclk
+       cycles after presetn rises, with reads checked.
    * - Five carriers do not fit. Ten SRAMs in two columns need 210 um of an
        outline about 196 um tall.
      - serious if 5 is chosen
@@ -81,9 +83,10 @@ run, named in the last column.
      - serious when the counts straddle 50,000
      - The count is an estimated placed count, and the SRAM clocks are tapped
        about 30 ps early.
-     - The first synthesis records the counts at 4 and 5 carriers, and the
-       first clock tree run records hold at FF and the hold buffers (see the
-       run records).
+     - The first synthesis gave 51,745 cells at four carriers and 64,729 at
+       five, and run 006 placed 56,724 cells. Hold at FF is +11.2 ps in
+       sign-off, with about 1,960 hold buffers in all: 568 at the clock tree
+       stage, 1,146 at global route and 249 after routing (run 006).
    * - The SRAMs draw about twice the power that the grid assumes, because a
        free-running SRAM clock costs about 2.9 mW per macro.
      - minor

@@ -11,7 +11,8 @@ include signoff/checks.mk
 
 SIGNOFF_CONFIG = signoff/ddc.toml
 
-all: views
+# Hand-off: layout views and the power reports of idle, one-carrier and full load
+all: views power-ratio
 
 # Checks run on every landing
 ci: model-check ci-signoff flow-ci equiv-ci ci-early floorplan-check-test

@@ -391,9 +391,17 @@ Floorplan
 
 The outline is a 1.6:1 rectangle, long side north-south, sized for 54%
 starting utilization: the core area is the standard-cell area of the scan
-netlist plus 8 x 702 um2 of SRAM, divided by 0.54. It is fixed at RTL freeze
-from the measured area (see the flow's floorplan script for the figures of
-the frozen run).
+netlist plus 8 x 702 um2 of SRAM, divided by 0.54. It was fixed at RTL freeze
+from the measured area. The scan netlist had 8,678 um2 of standard cells,
+which with 5,618 um2 of SRAM gives 26,474 um2 at 54%. On whole sites
+(0.054 um) and rows (0.27 um) that is a core of 128.736 x 206.010 um, and a
+die of 133.056 x 210.33 um with a 2.16 um margin.
+
+Each carrier owns a quarter of the core height, a stripe of 51.5 um, and its
+two SRAMs sit at the middle of it. A column of four SRAMs takes 168 um of the
+206 um, which leaves 9.5 um between SRAMs and 4.75 um to the core edge. The
+two columns, the 14 um channel between them and the 6 um east band take the
+east 53.4 um of the core width.
 
 ================================ ==============================================
  Region                           Contents

@@ -30,7 +30,7 @@ EQUIV = eqcheck
 EQUIV_FLAGS = --config
 EQUIV_RUN = $(EQUIV) $(EQUIV_FLAGS)
 
-# Versions, for the tool table in tools/README.rst
+# Versions, for the tool table of the tool notes
 tool-versions:
 	@$(SYNTH) --version
 	@$(PNR) -version

@@ -93,3 +93,70 @@ run, named in the last column.
      - Each SRAM's clock is gated on its own accesses.
      - The sign-off power and IR checks, and the power report with macro
        power listed.
+
+Review of the later changes
+===========================
+
+The specification changed after the RTL and the testbench met it: the bridge's
+acknowledge lost its reset, the slot buffer's word, OVERFLOW and LATE rules were made
+exact, and HB1 lost its clip. Those parts were reviewed again in the same way, by a
+reviewer who read only the requirements and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The text said that ``dsp_rst_n`` clears every clk_dsp register. If
+       that included the request synchronizer, a held write would run
+       again after a clk_dsp reset alone.
+     - serious (as written)
+     - The synchronizer stages and the acknowledge have no reset, and the
+       text now says so. The RTL already had none.
+     - ``resets``: the clk_dsp reset alone in each cycle of a CTRL write,
+       with the register read back after it.
+   * - A joint reset clears the clk_dsp error bit to 0, so a write dropped
+       while clk_dsp was in reset can complete as OKAY if ``presetn`` falls
+       in the last cycles of the transfer.
+     - minor
+     - None. ``presetn`` is low at the pin then, so the APB master, which
+       is reset by it, does not take the response.
+     - Stated in the specification's reset rules.
+   * - The specification said that a transfer never acts twice, and the
+       interface description that an access presented through ``presetn``
+       is taken again.
+     - minor
+     - The two now agree: an access acts at most once, and one that the
+       master keeps presenting through the reset is a new access.
+     - ``resets``: the pclk reset in each cycle of an NCO_FREQ write.
+   * - With RELEASE_OFFSET above SLOT_PERIOD + 2, a strobe on the slot grid
+       cancels an old point and doubles one slot with no status bit.
+     - serious (as written)
+     - The plan requires O below P. The specification had allowed O above
+       P and now states the requirement and what happens otherwise.
+     - ``release`` and ``workload`` use offsets below the period.
+   * - A re-enable while the old slot is still being read seemed to write
+       into that slot's bank.
+     - serious (as written)
+     - The enable clears the write address, not the bank choice, so writes
+       go to the other bank. The RTL already worked so. The text is fixed.
+     - ``enable``: disable then enable at the first, a middle and the last
+       beat, with backpressure.
+   * - The release latency claim left out a carrier whose own previous slot
+       is still being read.
+     - minor
+     - The condition is added. Such a release is deferred and counted LATE.
+     - ``release`` checks the deferred first beat against the old TLAST.
+   * - The throughput margin was stated wrongly, and the valid pattern was
+       not defined, so a bunched pattern could fail a correct design.
+     - minor
+     - The spread pattern, the offsets and the worst case (491.524 over
+       65,536 cycles) are now given.
+     - ``workload``.
+
+The reviewer found no fault in HB1 without its clip (the exact mixer bound is 23,160
+and y1 stays within +-114,177 at every decimation), in the bank access rule (no bank is
+read and written in one cycle), or in the bridge at power-up with the minimum reset.

@@ -215,8 +215,12 @@ that strobe. The carrier's release points are
 ``r[k] = s + O + k * P`` for k = 0, 1, 2 and so on,
 
 until the next strobe starts a new sequence. O is at least 4 and P at least
-16 (smaller values are refused at the register). O may be set above P, in
-which case the first release comes at s + O all the same. O and P are taken
+16 (smaller values are refused at the register). O must be below P. The
+two registers are written one at a time, so the hardware does not refuse
+O >= P. It then still releases first at s + O, but a later strobe can cancel
+old points that fall between s' + 3 and s' + O, and the slot before the new
+sequence's first point then runs for up to two periods, with no status bit
+set. O and P are taken
 from the registers in cycle s + 2, when the strobe reaches the carrier's copy
 register, so a write that lands in that cycle or later waits for the next
 strobe.
@@ -230,7 +234,7 @@ simply runs until the new sequence's first release point at s' + O. If it
 fills its bank first, later samples are dropped and counted as OVERFLOW.
 
 Strobes are ignored while a carrier is disabled. After an enable, the carrier
-writes samples into its first bank, and the first strobe starts its release
+writes samples into its write bank, and the first strobe starts its release
 sequence. A strobe during the 4 clear cycles is accepted. If ENABLE reads 0
 at the carrier in r - 1 the point is dropped, and if it first reads 0 in r
 the slot is still released.
@@ -249,8 +253,9 @@ Release latency
 The first read of a slot is issued in its release point r. The SRAM returns
 the word in r + 1 straight into the carrier's 4-word output FIFO, the FIFO
 head passes the arbiter into the AXI port register at the end of r + 2, and
-TVALID is high in r + 3. This holds whenever TREADY is high and no other
-carrier's slot is being sent. The requirement is at most 5 cycles, so there
+TVALID is high in r + 3. This holds whenever TREADY is high, no other
+carrier's slot is being sent, and the carrier's previous slot has been read
+from its bank (otherwise the release is deferred, see Status counts below). The requirement is at most 5 cycles, so there
 are two cycles of margin, and no other register may be put on this path.
 
 Output arbiter
@@ -298,7 +303,10 @@ the carrier in cycle t, DECIM is taken in t, the clear runs in t + 1 to t + 4,
 and the first sample taken is the first valid one in t + 5 or later. The
 clear resets the state that a sample reads: the NCO accumulator, the
 integrators, the decimation phase and comb history, the halfband delay lines
-(which read as zero until filled), the pairing register and the write bank.
+(which read as zero until filled), the pairing register and the write
+address. The write bank is not swapped by an enable, so writes after an
+enable go to the bank that holds no released slot, while a slot released
+before the disable is still being read from the other.
 Pipeline registers that nothing reads before a new sample passes are left as
 they are.
 
@@ -378,13 +386,17 @@ more than the 3-stage synchronizer, two copy stages and the 4-cycle clear
 need.
 
 A reset of one domain alone does the following. ``dsp_rst_n`` disables every
-carrier, clears all clk_dsp registers (including LINK_CTRL and STATUS), drops
+carrier, clears the clk_dsp registers (including LINK_CTRL and STATUS, but not
+the synchronizer stages or the bridge's acknowledge, which have no reset), drops
 TVALID, drives ``link_resync`` high and makes the bridge answer every access
 to a clk_dsp register with PSLVERR. ``link_resync`` rises 6 clk_dsp cycles after
 ``dsp_rst_n`` falls (3 synchronizer stages, 2 copy stages and its own output
 register). ``presetn`` clears the APB slave, holds
 PREADY low and leaves the clk_dsp domain running. A transfer in flight at
-either reset completes with PSLVERR or is abandoned, and never acts twice.
+either reset completes with PSLVERR or is abandoned, and acts at most once.
+The APB master is expected to be reset by ``presetn`` too. A master that keeps
+presenting an access through ``presetn`` makes a new access of it once the
+reset copy ends, and that one acts again.
 
 Floorplan
 =========
@@ -439,7 +451,11 @@ four carriers at DECIM 0 and SLOT_PERIOD 2,048. It prints ``FIGURE
 output_msps X``, the output samples handed over between two release points of
 carrier 0 at least 32,768 cycles apart, divided by the simulated time between
 them, and fails if any OVERFLOW, LATE or MISSED bit is set. The target is
-491.52. Note that the nominal rate at 941 ps is 491.61 MS/s, only 0.018%
-above the target, while one word per carrier of rounding over 32,768 cycles
-is 0.026%. The bench therefore measures over 65,536 cycles (32 slot periods),
-where the worst case is 491.528.
+491.52. The valid cycles are spread evenly: an accumulator adds 49,152 each
+cycle and a cycle is valid when it passes 53,125. The carriers' offsets are
+64 + 512 x c cycles. Note that the nominal rate at 941 ps is 491.61 MS/s, only
+0.018% above the target, while one word per carrier of rounding over 32,768
+cycles is 0.053%. The bench therefore measures over 65,536 cycles (32 slot
+periods), where the worst case is 491.524, still above the target. A window
+of 131,072 cycles would raise the worst case to 491.589, at twice the run
+time.

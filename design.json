@@ -71,7 +71,7 @@
       "+test=resets"
     ]
   },
-  "spec": "doc/spec.rst",
+  "spec": "doc/plan.rst",
   "model": "model/ddc_model.py",
   "macros": [
     "fakeram_256x64"

@@ -63,8 +63,8 @@ Carrier c (0 to 3) has its registers at 0x100 + 0x20 * c.
  +0x00      CTRL              dsp     0x0       RW: 0 ENABLE
  +0x04      DECIM             dsp     0x0       RW: 1:0 (0: 8, 1: 16, 2: 32)
  +0x08      NCO_FREQ          dsp     0x0       RW: 31:0 phase step per sample
- +0x0C      RELEASE_OFFSET    dsp     0x10      RW: 14:0 cycles, at least 4
- +0x10      SLOT_PERIOD       dsp     0x1000    RW: 14:0 cycles, at least 16
+ +0x0C      RELEASE_OFFSET    dsp     0x10      RW: 14:0 cycles, at least 4, held
+ +0x10      SLOT_PERIOD       dsp     0x1000    RW: 14:0 cycles, at least 1,024
  +0x14      STATUS            dsp     0x0       W1C: 0 OVERFLOW, 1 LATE, 2 MISSED
 ========== ================= ======= ========= ==========================================
 
@@ -78,9 +78,12 @@ refused because its field is 3. STATUS writes are never refused. PRDATA is 0
 in the response to a write.
 
 A read of a RW register returns the value last written, whether or not it has
-taken effect yet. DECIM takes effect at the next enable, RELEASE_OFFSET and
-SLOT_PERIOD at the next strobe, NCO_FREQ at the next phase step, and ENABLE
-and RESYNC at once.
+taken effect yet. DECIM takes effect at the next enable. A RELEASE_OFFSET
+write is held until the next SLOT_PERIOD write, which makes the two the
+carrier's pair, and the pair takes effect at the next strobe. Write
+RELEASE_OFFSET first and SLOT_PERIOD second. NCO_FREQ takes effect at the
+next phase step, and ENABLE and RESYNC at once. A read of RELEASE_OFFSET
+returns the held value.
 
 Error responses
 ===============
@@ -91,7 +94,9 @@ PSLVERR is high, and nothing changes, for:
   above, or with ``apb_paddr[1:0]`` not 0;
 - a write to ID or BRIDGE_STATUS (answered with no wait state, like reads of
   them);
-- a write of DECIM 3, of RELEASE_OFFSET below 4, or of SLOT_PERIOD below 16;
+- a write of DECIM 3, of RELEASE_OFFSET below 4, or of SLOT_PERIOD below
+  1,024 or not above the held RELEASE_OFFSET (the held offset then stays
+  held, and the pair is unchanged);
 - any access to a clk_dsp register while the clk_dsp domain is in reset.
 
 Read data is 0 with an error. Only ID and BRIDGE_STATUS are decoded on the
@@ -132,8 +137,10 @@ other. They can meet the hardware in these places, with these outcomes:
  NCO_FREQ write during a sample        The new step applies from the next phase
                                        step after the write, which the bench only
                                        does while link_valid is low.
- RELEASE_OFFSET or SLOT_PERIOD write   The strobe takes the value that the
- in the cycle a strobe arrives         register held before the write.
+ SLOT_PERIOD write in the cycle the    The strobe takes the pair from before the
+ strobe reaches the carrier (s + 2)    write.
+ Strobe between a RELEASE_OFFSET and   The strobe takes the old pair. The new pair
+ a SLOT_PERIOD write                   waits for the next strobe.
  Strobe and release point together     See the plan, Release points: a point up to
                                        s + 2 still happens.
  clk_dsp reset during a bridged access The access ends with PSLVERR and no effect,

@@ -214,16 +214,26 @@ that strobe. The carrier's release points are
 
 ``r[k] = s + O + k * P`` for k = 0, 1, 2 and so on,
 
-until the next strobe starts a new sequence. O is at least 4 and P at least
-16 (smaller values are refused at the register). O must be below P. The
-two registers are written one at a time, so the hardware does not refuse
-O >= P. It then still releases first at s + O, but a later strobe can cancel
-old points that fall between s' + 3 and s' + O, and the slot before the new
-sequence's first point then runs for up to two periods, with no status bit
-set. O and P are taken
-from the registers in cycle s + 2, when the strobe reaches the carrier's copy
-register, so a write that lands in that cycle or later waits for the next
-strobe.
+until the next strobe starts a new sequence. O is at least 4, P is at least
+1,024 and O is below P. The registers refuse a value that breaks these
+rules, so a strobe on the slot grid never cancels a release point of the old
+sequence.
+
+O and P are taken as a pair. A write of RELEASE_OFFSET is held, and the next
+write of SLOT_PERIOD makes the held offset and the new period the carrier's
+pair together, so a strobe that comes between the two writes still takes the
+old pair, never a mixture. That SLOT_PERIOD write is refused if the held
+offset is not below the new period. Software therefore writes RELEASE_OFFSET
+first and SLOT_PERIOD second, and a change of the period alone is one write.
+The pair is taken in cycle s + 2, when the strobe reaches the carrier's copy
+register, so a pair made in that cycle or later waits for the next strobe.
+
+The minimum period follows from the whole-slot arbiter. With TREADY high, a
+carrier's slot can wait behind the three other carriers' slots, at most
+3 x 256 beats, and then takes its own words, at most 64 at P = 1,024 and
+decimation 8. That is at most 840 cycles with the read pipeline, so every
+slot has left before its carrier's next release point, and no release is
+deferred while TREADY is high.
 
 A strobe in cycle s' cancels the release points of the earlier sequence from
 cycle s' + 3 on. Points up to s' + 2 still happen, because by then they have
@@ -233,9 +243,15 @@ other time stretches or shortens the slot that is being written: that slot
 simply runs until the new sequence's first release point at s' + O. If it
 fills its bank first, later samples are dropped and counted as OVERFLOW.
 
-Strobes are ignored while a carrier is disabled. After an enable, the carrier
-writes samples into its write bank, and the first strobe starts its release
-sequence. A strobe during the 4 clear cycles is accepted. If ENABLE reads 0
+Strobes are ignored while a carrier is disabled. After an enable the front
+end runs, but its output samples are discarded until the first strobe after
+the enable reaches the carrier in s + 2. From the first output sample that
+reaches the slot buffer after that cycle, samples are paired and written
+into the write bank, and the first release at s + O sends them. So a carrier
+that is enabled long before its first strobe neither overflows nor sends old
+samples, and after a change of DECIM and period (disable, write, enable) the
+first slot already holds samples at the new rate only. A strobe during the 4
+clear cycles is accepted. If ENABLE reads 0
 at the carrier in r - 1 the point is dropped, and if it first reads 0 in r
 the slot is still released.
 

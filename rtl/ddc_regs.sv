@@ -41,12 +41,13 @@ module ddc_regs #(
   localparam logic [14:0] RELEASE_OFFSET_RESET = 15'h0010;
   localparam logic [14:0] SLOT_PERIOD_RESET = 15'h1000;
   localparam logic [14:0] RELEASE_OFFSET_MIN = 15'd4;
-  localparam logic [14:0] SLOT_PERIOD_MIN = 15'd16;
+  localparam logic [14:0] SLOT_PERIOD_MIN = 15'd1024;
 
   logic [2:0]  carrier;
   logic [2:0]  index;
   logic        link_hit;
   logic        carrier_hit;
+  logic        offset_below_period;
   logic        bad_value;
   logic        write_enable;
   logic [31:0] read_value;
@@ -55,6 +56,7 @@ module ddc_regs #(
   logic [NUM_CARRIERS-1:0] enable;
   logic [1:0]              decim [NUM_CARRIERS];
   logic [31:0]             nco_freq [NUM_CARRIERS];
+  logic [14:0]             held_offset [NUM_CARRIERS];
   logic [14:0]             release_offset [NUM_CARRIERS];
   logic [14:0]             slot_period [NUM_CARRIERS];
   logic [2:0]              status [NUM_CARRIERS];
@@ -66,11 +68,22 @@ module ddc_regs #(
   assign carrier_hit = (address[11:8] == CARRIER_PAGE) & (32'(carrier) < NUM_CARRIERS) & (index <= STATUS) & (address[1:0] == 2'b00);
 
   // Write checks
+  // Each carrier compares its own held offset and only the result is selected,
+  // to keep the 15-bit compare in parallel with the address decode.
+  always_comb begin
+    offset_below_period = 1'b0;
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      if (32'(carrier) == c) begin
+        offset_below_period = held_offset[c] < write_data[14:0];
+      end
+    end
+  end
+
   always_comb begin
     case (index)
       DECIM:          bad_value = write_data[1:0] == 2'd3;
       RELEASE_OFFSET: bad_value = write_data[14:0] < RELEASE_OFFSET_MIN;
-      SLOT_PERIOD:    bad_value = write_data[14:0] < SLOT_PERIOD_MIN;
+      SLOT_PERIOD:    bad_value = (write_data[14:0] < SLOT_PERIOD_MIN) | ~offset_below_period;
       default:        bad_value = 1'b0;
     endcase
   end
@@ -97,11 +110,15 @@ module ddc_regs #(
 
     assign selected = write_enable & carrier_hit & (32'(carrier) == c);
 
+    // A RELEASE_OFFSET write is only held. An accepted SLOT_PERIOD write makes
+    // the held offset and the new period the active pair in one cycle, so a
+    // strobe never takes an offset of one pair with the period of another.
     always_ff @(posedge clk) begin
       if (rst) begin
         enable[c] <= 1'b0;
         decim[c] <= 2'd0;
         nco_freq[c] <= 32'd0;
+        held_offset[c] <= RELEASE_OFFSET_RESET;
         release_offset[c] <= RELEASE_OFFSET_RESET;
         slot_period[c] <= SLOT_PERIOD_RESET;
       end else if (selected) begin
@@ -109,8 +126,11 @@ module ddc_regs #(
           CTRL:           enable[c] <= write_data[0];
           DECIM:          decim[c] <= write_data[1:0];
           NCO_FREQ:       nco_freq[c] <= write_data;
-          RELEASE_OFFSET: release_offset[c] <= write_data[14:0];
-          SLOT_PERIOD:    slot_period[c] <= write_data[14:0];
+          RELEASE_OFFSET: held_offset[c] <= write_data[14:0];
+          SLOT_PERIOD: begin
+            release_offset[c] <= held_offset[c];
+            slot_period[c] <= write_data[14:0];
+          end
           default:        ;
         endcase
       end
@@ -147,7 +167,7 @@ module ddc_regs #(
           CTRL:           read_value = {31'b0, enable[c]};
           DECIM:          read_value = {30'b0, decim[c]};
           NCO_FREQ:       read_value = nco_freq[c];
-          RELEASE_OFFSET: read_value = {17'b0, release_offset[c]};
+          RELEASE_OFFSET: read_value = {17'b0, held_offset[c]};
           SLOT_PERIOD:    read_value = {17'b0, slot_period[c]};
           STATUS:         read_value = {29'b0, status[c]};
           default:        read_value = '0;

@@ -134,7 +134,9 @@ module ddc_slot_buffer (
   // completed in the decision cycle goes to the new bank, so only a 257th word
   // in the old one is dropped, and a slot period of 512 samples never
   // overflows whatever the pairing phase.
-  assign sample_taken = sample_valid & enable & ~clear;
+  // After an enable, samples are dropped until the first strobe has started a
+  // sequence, so a carrier left waiting neither overflows nor sends old samples.
+  assign sample_taken = sample_valid & enable & ~clear & sequence_active;
   assign bank_full = write_count[8] & ~release_next;
   assign word_complete = sample_taken & pair_full & ~bank_full;
 

@@ -16,6 +16,17 @@ module ddc_tb;
   localparam int LATENCY_MAX = 300;
   localparam int LATENCY_SPREAD = 0;
 
+  // Link pin to slot buffer. It places the first sample written after the
+  // first strobe that follows an enable.
+  localparam int FRONT_END_LATENCY = 25;
+
+  // Longest time from a release at SLOT_PERIOD 1024 to its TLAST beat, when
+  // the slot waits behind three full slots of the other carriers
+  localparam int ARBITER_WORST = 840;
+
+  localparam int MIN_PERIOD = 1024;
+  localparam int MIN_OFFSET = 4;
+
   localparam int APB_TIMEOUT = 64;
   localparam int RESET_NS = 40;
 
@@ -213,6 +224,8 @@ module ddc_tb;
   int          generation_first [NUM_CARRIERS][GENERATIONS];
   int          generation_end [NUM_CARRIERS][GENERATIONS];
   int          generation_decim [NUM_CARRIERS][GENERATIONS];
+  int          generation_enable [NUM_CARRIERS];
+  bit          awaiting_strobe [NUM_CARRIERS];
   int          oldest_live [NUM_CARRIERS];
   bit          accepting [NUM_CARRIERS];
 
@@ -348,6 +361,7 @@ module ddc_tb;
   logic [31:0] shadow_freq [NUM_CARRIERS];
   logic [14:0] shadow_offset [NUM_CARRIERS];
   logic [14:0] shadow_period [NUM_CARRIERS];
+  logic [14:0] shadow_held_offset [NUM_CARRIERS];
   bit          shadow_enable [NUM_CARRIERS];
   bit          release_enabled [NUM_CARRIERS];
   bit          carrier_changing [NUM_CARRIERS];
@@ -381,6 +395,7 @@ module ddc_tb;
   int          words_checked [NUM_CARRIERS];
   int          full_slots [NUM_CARRIERS];
   bit          full_slot_seen [NUM_CARRIERS];
+  int          slot_start [NUM_CARRIERS];
   longint      previous_point [NUM_CARRIERS];
   bit          previous_point_exact [NUM_CARRIERS];
 
@@ -404,6 +419,12 @@ module ddc_tb;
   int          stall_idle;
   longint      expect_first_at [NUM_CARRIERS];
   int          release_latency_checks;
+
+  // Slots of carrier 0 while all four carriers share the port
+  bit          arbiter_watch;
+  int          arbiter_slots;
+  longint      arbiter_longest_wait;
+  longint      arbiter_longest_slot;
   bit          last_observed_valid;
   longint      last_port_valid;
   bit          last_observed_done;
@@ -481,11 +502,25 @@ module ddc_tb;
     if (generation[c] >= 0) generation_end[c][generation[c] % GENERATIONS] = produced[c];
     generation[c]++;
     generation_start[c] = produced[c];
+    generation_enable[c] = produced[c];
+    awaiting_strobe[c] = 1'b1;
     generation_first[c][generation[c] % GENERATIONS] = produced[c];
     generation_decim[c][generation[c] % GENERATIONS] = int'(shadow_decim[c]);
     model_reset(c, shadow_decim[c]);
     nco_step[c] = shadow_freq[c];
     gap_allowed[c] = 1'b0;
+  endfunction
+
+  // After an enable the carrier discards its output until the first strobe
+  // reaches it in s + 2, so the generation starts with the first sample that
+  // reaches the slot buffer in s + 3 or later.
+  function automatic void first_strobe(input int c, input longint s);
+    int first;
+    first = produced[c];
+    while (first > generation_enable[c] && stream_time[c][first - 1] + FRONT_END_LATENCY > s + 2) first--;
+    generation_start[c] = first;
+    generation_first[c][generation[c] % GENERATIONS] = first;
+    awaiting_strobe[c] = 1'b0;
   endfunction
 
   function automatic int generation_of(input int c, input int index);
@@ -558,6 +593,12 @@ module ddc_tb;
     for (int other = 0; other < NUM_CARRIERS; other++) begin
       if (other != c && (queue_count[other] != 0 || sync_lost[other])) others_busy = 1'b1;
       if (other != c && expect_first_at[other] >= 0) others_busy = 1'b1;
+
+      // a carrier that releases in the same cycle may win the grant
+      if (other != c && release_enabled[other]
+          && ((sequence_on[other] && sequence_next[other] == point) || kept_point[other] == point)) begin
+        others_busy = 1'b1;
+      end
     end
     if (exact && surely_full && !others_busy && ready_mode == READY_HIGH
         && stall_first_dest < 0 && stall_beat_dest < 0 && stall_last_dest < 0) begin
@@ -568,6 +609,7 @@ module ddc_tb;
   function automatic void strobe_arrives(input longint s);
     for (int c = 0; c < NUM_CARRIERS; c++) begin
       if (!release_enabled[c]) continue;
+      if (awaiting_strobe[c]) first_strobe(c, s);
       if (sequence_on[c]) begin
         if (sequence_first[c] && sequence_next[c] >= s + 3) missed_expected[c] = 1'b1;
         if (sequence_next[c] <= s + 2) kept_point[c] = sequence_next[c];
@@ -687,6 +729,7 @@ module ddc_tb;
       end
     end
     pointer[c] = start;
+    slot_start[c] = start;
     gap_allowed[c] = 1'b0;
   endfunction
 
@@ -719,6 +762,16 @@ module ddc_tb;
     end
     previous_point[c] = packet_point;
     previous_point_exact[c] = packet_exact;
+
+    // whole-slot arbiter: carrier 0's slot leaves before its next point
+    if (arbiter_watch && c == 0 && packet_exact) begin
+      arbiter_slots++;
+      if (packet_first_cycle - packet_point > arbiter_longest_wait) arbiter_longest_wait = packet_first_cycle - packet_point;
+      if (at - packet_point > arbiter_longest_slot) arbiter_longest_slot = at - packet_point;
+      check(at - packet_point <= ARBITER_WORST,
+            $sformatf("carrier 0: slot released in %0d sent its TLAST beat %0d cycles later, beyond %0d",
+                      packet_point, at - packet_point, ARBITER_WORST));
+    end
     if (verbose) begin
       $display("ddc_tb: carrier %0d slot released in %0d%s, first beat in %0d, %0d beats, samples %0d to %0d, latency %0d to %0d",
                c, packet_point, packet_exact ? "" : " (not exact)", packet_first_cycle, packet_beats,
@@ -1069,16 +1122,48 @@ module ddc_tb;
     repeat (count) @(negedge pclk);
   endtask
 
+  // RELEASE_OFFSET is held until a SLOT_PERIOD write makes the pair
+  task automatic write_offset(input int c, input logic [31:0] value);
+    bit refused;
+    refused = int'(value[14:0]) < MIN_OFFSET;
+    apb_access(1'b1, carrier_address(c, REG_RELEASE_OFFSET), value);
+    check(apb_last_error === refused, $sformatf("RELEASE_OFFSET write of %08h to carrier %0d: PSLVERR %0b, want %0b",
+                                                value, c, apb_last_error, refused));
+    if (!refused) shadow_held_offset[c] = value[14:0];
+  endtask
+
+  task automatic write_period(input int c, input logic [31:0] value);
+    bit refused;
+    refused = int'(value[14:0]) < MIN_PERIOD || shadow_held_offset[c] >= value[14:0];
+    apb_access(1'b1, carrier_address(c, REG_SLOT_PERIOD), value);
+    check(apb_last_error === refused,
+          $sformatf("SLOT_PERIOD write of %08h to carrier %0d with offset %0d held: PSLVERR %0b, want %0b",
+                    value, c, shadow_held_offset[c], apb_last_error, refused));
+    if (!refused) begin
+      shadow_offset[c] = shadow_held_offset[c];
+      shadow_period[c] = value[14:0];
+    end
+  endtask
+
   task automatic set_carrier(input int c, input logic [1:0] decim, input logic [31:0] freq,
                              input int offset, input int period);
     write_register(carrier_address(c, REG_DECIM), 32'(decim));
     shadow_decim[c] = decim;
     write_register(carrier_address(c, REG_NCO_FREQ), freq);
     shadow_freq[c] = freq;
-    write_register(carrier_address(c, REG_RELEASE_OFFSET), 32'(offset));
-    shadow_offset[c] = 15'(offset);
-    write_register(carrier_address(c, REG_SLOT_PERIOD), 32'(period));
-    shadow_period[c] = 15'(period);
+    write_offset(c, 32'(offset));
+    write_period(c, 32'(period));
+  endtask
+
+  // A slot of carrier c whose first beat leaves in r + 3, and no other
+  // slot of the carrier before it
+  task automatic expect_slot_at(input int c, input longint point, input string what);
+    int packets_before;
+    packets_before = packets[c];
+    wait_cycle(point + 4);
+    check(packets[c] == packets_before + 1 && first_beat_cycle[c] == point + 3,
+          $sformatf("%s: carrier %0d slot due in %0d, %0d slots since, last first beat in %0d", what, c, point + 3,
+                    packets[c] - packets_before, first_beat_cycle[c]));
   endtask
 
   // Enables and disables keep clear of a periodic strobe, whose carrier
@@ -1225,6 +1310,7 @@ module ddc_tb;
       shadow_freq[c] = '0;
       shadow_offset[c] = 15'h10;
       shadow_period[c] = 15'h1000;
+      shadow_held_offset[c] = 15'h10;
       missed_expected[c] = 1'b0;
       late_possible[c] = 1'b0;
       gap_seen[c] = 1'b0;
@@ -1307,13 +1393,13 @@ module ddc_tb;
     offset = 16 + vector_count;
     for (int c = 0; c < NUM_CARRIERS; c++) begin
       count = int'(vectors[9 + c]);
-      check(produced[c] - generation_start[c] == count,
+      check(produced[c] - generation_enable[c] == count,
             $sformatf("carrier %0d: bench model gave %0d samples, the vectors %0d", c,
-                      produced[c] - generation_start[c], count));
+                      produced[c] - generation_enable[c], count));
       for (int k = 0; k < count; k++) begin
-        if (stream[c][generation_start[c] + k] !== vectors[offset + k]) begin
+        if (stream[c][generation_enable[c] + k] !== vectors[offset + k]) begin
           fail($sformatf("carrier %0d sample %0d: bench model %08h, vectors %08h", c, k,
-                         stream[c][generation_start[c] + k], vectors[offset + k]));
+                         stream[c][generation_enable[c] + k], vectors[offset + k]));
           break;
         end
       end
@@ -1486,8 +1572,8 @@ module ddc_tb;
     dsp_cycles(1024 + 200);
 
     // a strobe that stretches the slot: the point 10 cycles on is cancelled
-    write_register(carrier_address(0, REG_RELEASE_OFFSET), 600);
-    shadow_offset[0] = 15'd600;
+    write_offset(0, 600);
+    write_period(0, 1024);
     next = sequence_next[0];
     strobe_at_cycle(next - 10);
     dsp_cycles(2 * 1024 + 800);
@@ -1502,24 +1588,43 @@ module ddc_tb;
     dsp_cycles(1024 + 200);
     expect_status(0, 3'b000, 3'b111, "release after moved strobes");
 
-    // RELEASE_OFFSET above SLOT_PERIOD
-    write_register(carrier_address(0, REG_RELEASE_OFFSET), 1500);
-    shadow_offset[0] = 15'd1500;
-    checks_before = release_latency_checks;
-    next = sequence_next[0];
-    strobe_at_cycle(next + 100);
-    dsp_cycles(1500 + 2 * 1024 + 100);
-    check(release_latency_checks - checks_before >= 3, "release: offset above period gave too few releases");
+    // a held offset not below the new period refuses the period, and the
+    // strobe then keeps the old pair
+    write_offset(0, 1500);
+    write_period(0, 1024);
+    write_period(0, 1500);
+    expect_register(carrier_address(0, REG_RELEASE_OFFSET), 1500, "held offset after refused periods");
+    expect_register(carrier_address(0, REG_SLOT_PERIOD), 1024, "SLOT_PERIOD after refused writes");
+    s = sequence_next[0] + 100;
+    strobe_at_cycle(s);
+    expect_slot_at(0, s + 600, "old pair after a refused period");
+    expect_slot_at(0, s + 600 + 1024, "old pair after a refused period");
 
-    // a new SLOT_PERIOD waits for the next strobe
-    write_register(carrier_address(0, REG_SLOT_PERIOD), 768);
-    shadow_period[0] = 15'd768;
-    dsp_cycles(2 * 1024);
-    write_register(carrier_address(0, REG_RELEASE_OFFSET), 600);
-    shadow_offset[0] = 15'd600;
-    next = sequence_next[0];
-    strobe_at_cycle(next + 50);
-    dsp_cycles(600 + 3 * 768 + 100);
+    // a longer period makes the held offset the carrier's
+    write_period(0, 2048);
+    s = sequence_next[0] + 50;
+    strobe_at_cycle(s);
+    expect_slot_at(0, s + 1500, "pair of 1500 and 2048");
+    expect_slot_at(0, s + 1500 + 2048, "pair of 1500 and 2048");
+
+    // a strobe between the two writes takes the old pair, the next one the new
+    write_offset(0, 300);
+    expect_register(carrier_address(0, REG_RELEASE_OFFSET), 300, "held offset");
+    s = sequence_next[0] + 50;
+    strobe_at_cycle(s);
+    expect_slot_at(0, s + 1500, "strobe between the offset and period writes");
+    expect_slot_at(0, s + 1500 + 2048, "strobe between the offset and period writes");
+    write_period(0, 1536);
+    s = sequence_next[0] - 500;
+    strobe_at_cycle(s);
+    expect_slot_at(0, s + 300, "pair of 300 and 1536");
+    expect_slot_at(0, s + 300 + 1536, "pair of 300 and 1536");
+    expect_slot_at(0, s + 300 + 2 * 1536, "pair of 300 and 1536");
+    expect_status(0, 3'b000, 3'b111, "pair changes");
+
+    write_offset(0, 600);
+    write_period(0, 1024);
+    dsp_cycles(1024);
 
     // MISSED: the first point at s' + 2 still counts, at s' + 3 it is missed
     s = sequence_next[0] + 50;
@@ -1540,10 +1645,8 @@ module ddc_tb;
     expect_status(0, 3'b000, MISSED, "W1C of MISSED");
 
     // LATE: hold TREADY low across two more release points
-    write_register(carrier_address(0, REG_RELEASE_OFFSET), 20);
-    shadow_offset[0] = 15'd20;
-    write_register(carrier_address(0, REG_SLOT_PERIOD), 1024);
-    shadow_period[0] = 15'd1024;
+    write_offset(0, 20);
+    write_period(0, 1024);
     drain(2000);
     s = sequence_next[0] - 500;
     strobe_at_cycle(s);
@@ -1572,8 +1675,6 @@ module ddc_tb;
 
     // every carrier forgets its sequence at a disable, and a strobe while
     // disabled starts nothing; the last carrier uses the smallest offset
-    write_register(carrier_address(0, REG_RELEASE_OFFSET), 20);
-    shadow_offset[0] = 15'd20;
     for (int c = 1; c < NUM_CARRIERS; c++) begin
       set_carrier(c, 2'(c % 3), 32'h0A000000 * c, c == NUM_CARRIERS - 1 ? 4 : 20 + 250 * c, 1024);
     end
@@ -1601,6 +1702,7 @@ module ddc_tb;
 
   task automatic test_slot_limits();
     longint s;
+    int checks_before;
     set_carrier(0, 2'd0, 32'h0C000000, 200, 4096);
     set_carrier(1, 2'd1, 32'hF4000000, 1200, 8192);
     set_carrier(2, 2'd2, 32'h02000000, 2200, 16384);
@@ -1619,6 +1721,35 @@ module ddc_tb;
     check(gap_seen[3], "SLOT_PERIOD 4160: no samples missing after a full slot");
     check(full_slots[0] >= 6 && full_slots[1] >= 3 && full_slots[2] >= 1 && full_slots[3] >= 6,
           $sformatf("full slots %0d %0d %0d %0d", full_slots[0], full_slots[1], full_slots[2], full_slots[3]));
+    link_mode = LINK_OFF;
+    dsp_cycles(200);
+    drain(4000);
+    disable_all();
+
+    // whole-slot arbiter at the smallest period: carrier 0 at 1024 behind
+    // three full slots at 4096, every offset equal
+    set_carrier(0, 2'd0, 32'h0C000000, 500, MIN_PERIOD);
+    for (int c = 1; c < NUM_CARRIERS; c++) set_carrier(c, 2'd0, 32'h0C000000 * (c + 1), 500, 4096);
+    for (int c = 0; c < NUM_CARRIERS; c++) clear_status(c);
+    enable_all(NUM_CARRIERS);
+    link_mode = LINK_FULL;
+    dsp_cycles(16);
+    arbiter_watch = 1'b1;
+    checks_before = release_latency_checks;
+    strobe_now();
+    s = last_strobe;
+    wait_cycle(s + 500 + 4 * 4096 + 900);
+    arbiter_watch = 1'b0;
+    $display("ddc_tb: carrier 0 at SLOT_PERIOD 1024 beside three at 4096: %0d slots, first beat at most %0d and TLAST at most %0d cycles after the point",
+             arbiter_slots, arbiter_longest_wait, arbiter_longest_slot);
+    check(arbiter_slots >= 16, $sformatf("arbiter: only %0d exact slots of carrier 0", arbiter_slots));
+    check(arbiter_longest_wait > 700, "arbiter: carrier 0 never waited behind the other three");
+    check(release_latency_checks - checks_before >= 12,
+          $sformatf("arbiter: %0d release latency checks", release_latency_checks - checks_before));
+    check(!late_possible[0], "arbiter: a release of carrier 0 found its previous slot unsent");
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      expect_status(c, 3'b000, 3'b111, $sformatf("carrier %0d of the arbiter case", c));
+    end
     link_mode = LINK_OFF;
   endtask
 
@@ -1720,7 +1851,29 @@ module ddc_tb;
         end
       end
     end
+
+    // enabled long before its first strobe: nothing is kept from before it
+    drain(2000);
+    set_carrier(0, 2'd0, 32'h0F0F0F0F, 100, 2048);
+    clear_status(0);
+    link_mode = LINK_FULL;
+    enable_carrier(0);
+    expect_port_silent(20000, "enabled for 20000 cycles with no strobe");
+    expect_status(0, 3'b000, 3'b111, "enabled for 20000 cycles with no strobe");
+    strobe_now();
+    start = last_strobe;
+    wait_packet_start(0, 200);
+    check(pointer_generation[0] == generation[0] && slot_start[0] == generation_start[0]
+          && generation_start[0] - generation_enable[0] > 2000,
+          $sformatf("first slot after a long enable starts at sample %0d, the strobe's first is %0d",
+                    slot_start[0] - generation_enable[0], generation_start[0] - generation_enable[0]));
+    wait_cycle(start + 100 + 2048 + 300);
     link_mode = LINK_OFF;
+    dsp_cycles(2200);
+    drain(2000);
+    expect_all_sent(0, "long enable");
+    expect_status(0, 3'b000, 3'b111, "long enable");
+    disable_carrier(0);
   endtask
 
   // Register map, reset values and error responses
@@ -1768,13 +1921,13 @@ module ddc_tb;
       expect_register(carrier_address(c, REG_DECIM), 32'h2, "DECIM reserved bits");
       write_register(carrier_address(c, REG_DECIM), 32'hFFFFFFFD);
       expect_register(carrier_address(c, REG_DECIM), 32'h1, "DECIM reserved bits");
-      write_register(carrier_address(c, REG_RELEASE_OFFSET), 32'hFFFF7FFF);
+      write_offset(c, 32'hFFFF7FFF);
       expect_register(carrier_address(c, REG_RELEASE_OFFSET), 32'h7FFF, "RELEASE_OFFSET reserved bits");
-      write_register(carrier_address(c, REG_RELEASE_OFFSET), 32'hFFFF0004);
+      write_offset(c, 32'hFFFF0004);
       expect_register(carrier_address(c, REG_RELEASE_OFFSET), 32'h4, "RELEASE_OFFSET of 4");
-      write_register(carrier_address(c, REG_SLOT_PERIOD), 32'h00018010);
-      expect_register(carrier_address(c, REG_SLOT_PERIOD), 32'h10, "SLOT_PERIOD of 16");
-      write_register(carrier_address(c, REG_SLOT_PERIOD), 32'hFFFFFFFF);
+      write_period(c, 32'h00018400);
+      expect_register(carrier_address(c, REG_SLOT_PERIOD), 32'h400, "SLOT_PERIOD of 1024");
+      write_period(c, 32'hFFFFFFFF);
       expect_register(carrier_address(c, REG_SLOT_PERIOD), 32'h7FFF, "SLOT_PERIOD reserved bits");
       write_register(carrier_address(c, REG_STATUS), 32'hFFFFFFFF);
       expect_register(carrier_address(c, REG_STATUS), 32'h0, "STATUS after W1C");
@@ -1801,8 +1954,25 @@ module ddc_tb;
       expect_register(carrier_address(c, REG_RELEASE_OFFSET), 32'h4, "RELEASE_OFFSET after refused writes");
       expect_error(1'b1, carrier_address(c, REG_SLOT_PERIOD), 32'h0, "SLOT_PERIOD 0");
       expect_error(1'b1, carrier_address(c, REG_SLOT_PERIOD), 32'hF, "SLOT_PERIOD 15");
-      expect_error(1'b1, carrier_address(c, REG_SLOT_PERIOD), 32'h0000800F, "SLOT_PERIOD field 15");
+      expect_error(1'b1, carrier_address(c, REG_SLOT_PERIOD), 32'h10, "SLOT_PERIOD 16");
+      expect_error(1'b1, carrier_address(c, REG_SLOT_PERIOD), 32'h3FF, "SLOT_PERIOD 1023");
+      expect_error(1'b1, carrier_address(c, REG_SLOT_PERIOD), 32'h000083FF, "SLOT_PERIOD field 1023");
       expect_register(carrier_address(c, REG_SLOT_PERIOD), 32'h7FFF, "SLOT_PERIOD after refused writes");
+
+      // the held offset must lie below the new period, and a refused
+      // period leaves the offset held
+      write_offset(c, 32'h7FFF);
+      write_period(c, 32'h7FFF);
+      expect_register(carrier_address(c, REG_RELEASE_OFFSET), 32'h7FFF, "offset held through a refused period");
+      expect_register(carrier_address(c, REG_SLOT_PERIOD), 32'h7FFF, "SLOT_PERIOD after a refused pair");
+      write_offset(c, 2000);
+      write_period(c, 2000);
+      write_period(c, 32'h000087D0);
+      write_period(c, 2001);
+      expect_register(carrier_address(c, REG_SLOT_PERIOD), 2001, "SLOT_PERIOD one above the held offset");
+      expect_register(carrier_address(c, REG_RELEASE_OFFSET), 2000, "RELEASE_OFFSET after its pair was made");
+      write_offset(c, 32'h4);
+      write_period(c, 32'h7FFF);
     end
 
     // addresses outside the map, and misaligned ones
@@ -2046,6 +2216,42 @@ module ddc_tb;
       expect_register(carrier_address(c, REG_NCO_FREQ), 32'h0, "after both resets");
     end
 
+    // presetn falls shortly before dsp_rst_n rises, after a CTRL write
+    // that enabled carrier 0, with both toggle parities for each overlap
+    data_mode = DATA_UNIFORM;
+    link_mode = LINK_SPREAD;
+    for (int overlap = 1; overlap <= 15; overlap += 2) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        string what;
+        what = $sformatf("presetn %0d ns before dsp_rst_n rises, parity %0d", overlap, parity);
+        if (parity == 1) expect_register(ADDR_LINK_CTRL, 32'h0, "toggle parity");
+        write_register(carrier_address(0, REG_CTRL), 32'h1);
+        pclk_cycles(2);
+        #(overlap * 0.7ns);
+        fork
+          dsp_reset_begin();
+        join_none
+        #((RESET_NS - overlap) * 1ns);
+        presetn = 1'b0;
+        #(overlap * 1ns);
+        fork
+          dsp_reset_end();
+        join_none
+        #((RESET_NS - overlap) * 1ns);
+        presetn = 1'b1;
+        apb_access(1'b0, carrier_address(0, REG_CTRL), '0);
+        check(!apb_last_abandoned && apb_last_error === 1'b0 && apb_last_data === 32'h0,
+              $sformatf("%s: first access reads CTRL %08h, PSLVERR %0b", what, apb_last_data, apb_last_error));
+        expect_register(carrier_address(0, REG_RELEASE_OFFSET), 32'h10, what);
+        expect_register(carrier_address(0, REG_NCO_FREQ), 32'h0, what);
+        strobe_now();
+        expect_port_silent(600, what);
+        expect_register(carrier_address(0, REG_CTRL), 32'h0, what);
+        expect_status(0, 3'b000, 3'b111, what);
+      end
+    end
+    link_mode = LINK_OFF;
+
     // and the block works again
     start_traffic(1);
     wait_packet_start(0, 2000);
@@ -2104,6 +2310,10 @@ module ddc_tb;
     window_samples = 0;
     window_done = 1'b0;
     release_latency_checks = 0;
+    arbiter_watch = 1'b0;
+    arbiter_slots = 0;
+    arbiter_longest_wait = 0;
+    arbiter_longest_slot = 0;
     resync_rise = -1;
     resync_seen = 1'b0;
     last_observed_valid = 1'b0;
@@ -2134,6 +2344,7 @@ module ddc_tb;
       last_activity[c] = -1;
       previous_tlast_cycle[c] = -1;
       words_checked[c] = 0;
+      slot_start[c] = -1;
       full_slots[c] = 0;
       full_slot_seen[c] = 1'b0;
       expect_first_at[c] = -1;
@@ -2146,6 +2357,7 @@ module ddc_tb;
       shadow_freq[c] = '0;
       shadow_offset[c] = 15'h10;
       shadow_period[c] = 15'h1000;
+      shadow_held_offset[c] = 15'h10;
       start_generation(c);
     end
 

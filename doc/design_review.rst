@@ -84,9 +84,9 @@ run, named in the last column.
      - The count is an estimated placed count, and the SRAM clocks are tapped
        about 30 ps early.
      - The first synthesis gave 51,745 cells at four carriers and 64,729 at
-       five, and run 006 placed 56,724 cells. Hold at FF is +11.2 ps in
-       sign-off, with about 1,960 hold buffers in all: 568 at the clock tree
-       stage, 1,146 at global route and 249 after routing (run 006).
+       five, and run 008 placed 57,328 cells. Hold at FF is +9.7 ps in
+       sign-off, with 2,524 hold buffers in all: 1,168 at the clock tree
+       stage, 1,089 at global route and 267 after routing (run 008).
    * - The SRAMs draw about twice the power that the grid assumes, because a
        free-running SRAM clock costs about 2.9 mW per macro.
      - minor
@@ -160,3 +160,63 @@ reviewer who read only the requirements and the specification.
 The reviewer found no fault in HB1 without its clip (the exact mixer bound is 23,160
 and y1 stays within +-114,177 at every decimation), in the bank access rule (no bank is
 read and written in one cycle), or in the bridge at power-up with the minimum reset.
+
+Second review of the plan
+=========================
+
+A second review of the plan against the requirements found five timing and
+reset cases. Each was tested on the design as it stood, and the design was
+changed where the case held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Partly overlapping resets: after a write that set ENABLE, presetn
+       falls a few ns before dsp_rst_n rises, clk_dsp clears its
+       acknowledge and pclk misses the overlap, so the held write runs again.
+     - serious
+     - Already handled. The acknowledge has no reset and follows the
+       synchronized request, so a request that pclk does not clear raises no
+       toggle. No change.
+     - ``resets``: overlaps of 1 to 15 ns in steps of 2 ns, at both toggle
+       parities; CTRL reads 0 and no slot is sent. It passed before and
+       after the other changes.
+   * - Whole-slot arbitration: carrier 0 at SLOT_PERIOD 512 beside three
+       carriers at 4,096 waits about 711 cycles behind them, so its next
+       release is deferred and LATE is set on a quarter-loaded port.
+     - serious
+     - SLOT_PERIOD is now at least 1,024, so a slot always leaves within
+       840 cycles with TREADY high. Slots stay whole packets, as the plan
+       requires of the front end's input.
+     - ``slot_limits``: carrier 0 at 1,024 beside three at 4,096 with equal
+       offsets, no LATE, last beat at most 834 cycles after the release.
+       ``registers``: 1,023 refused, 1,024 taken.
+   * - Offsets 0 and 1 need a release before the strobe has reached the
+       carrier.
+     - serious
+     - Already handled. Offsets below 4 are refused, and the plan says which
+       old points still happen after a strobe.
+     - ``registers``: offsets 0 to 3 refused.
+   * - A strobe between the RELEASE_OFFSET and SLOT_PERIOD writes takes a
+       mixture of the old and new pair.
+     - serious
+     - The offset is held until the SLOT_PERIOD write, which makes the pair
+       in one cycle and is refused unless the offset is below the period.
+     - ``release``: a strobe between the two writes keeps the old pair, and
+       the next one takes the new pair. ``registers``: the refusals.
+   * - A carrier enabled long before its first strobe fills its bank,
+       drops samples, and then sends the oldest ones as its first slot.
+     - serious
+     - Output samples are discarded after an enable until the first strobe
+       reaches the carrier.
+     - ``enable``: a carrier enabled 20,000 cycles before its first strobe
+       sets no OVERFLOW and its first slot matches the model from the
+       strobe on.
+
+The new checks of the last three rows were seen to fail on the RTL from before
+the change.

@@ -414,6 +414,16 @@ The APB master is expected to be reset by ``presetn`` too. A master that keeps
 presenting an access through ``presetn`` makes a new access of it once the
 reset copy ends, and that one acts again.
 
+RTL freeze
+==========
+
+The RTL was frozen with the outline, after the first full sign-off, and the
+outline has not moved since. Two later RTL changes came from the second
+review of the plan (Design review, Second review of the plan): the offset
+and period pair with the period floor of 1,024, and the discard of samples
+until the first strobe after an enable. They added 60 registers and moved the
+standard-cell area by 0.5%, inside the frozen outline.
+
 Floorplan
 =========
 

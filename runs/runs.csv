@@ -6,3 +6,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 005,2026-12-25,uncommitted,7_eco,30.0,0.0,9.9,0,0,9216.8,56525,post-route repair in OpenROAD commands with router options from the tool hook; 50 hold buffers after routing in place of 1252; sign-off setup +36.9 ps and hold +9.2 ps
 006,2026-12-25,uncommitted,7_eco,30.0,0.0,11.7,0,0,9231.4,56724,routed hold margin 12 ps: 249 hold buffers after routing; sign-off timing group PASS with setup +37.0 ps (SS) and hold +11.2 ps (FF); views and picture from this run
 007,2026-12-25,2aafd7f,7_eco,30.0,0.0,11.7,0,0,9231.4,56724,full sign-off of run 006's layout after the outline was frozen: SIGNOFF PASS with setup +36.95 ps (SS) and hold +11.21 ps (FF)
+008,2026-12-25,b2cd7ff,7_eco,25.9,0.0,10.4,0,0,9231.7,57328,RTL of the second review (offset and period pair, period floor, discard until strobe) on the frozen outline: SIGNOFF PASS with setup +30.5 ps (SS) and hold +9.7 ps (FF)

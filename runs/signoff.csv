@@ -1,16 +1,16 @@
 name,figure,value
 ddc,bench_output_msps,491.59
 ddc,bench_throttled_output_msps,265.67
-ddc,cell_area_um2,9231.37
+ddc,cell_area_um2,9231.71
 ddc,core_area_um2,26520.9
 ddc,die_area_um2,27985.7
-ddc,excepted_endpoints,1388
+ddc,excepted_endpoints,1628
 ddc,exceptions,8
-ddc,hold_slack_ns,0.01121
+ddc,hold_slack_ns,0.009713
 ddc,max_delays_ns,10.941
 ddc,period_ns,0.941
-ddc,power_mw,43.0042
-ddc,setup_slack_ns,0.036951
-ddc,synth_cells,51991
-ddc,timed_endpoints,47432
-ddc,wire_length_um,246857
+ddc,power_mw,42.3331
+ddc,setup_slack_ns,0.03049
+ddc,synth_cells,51974
+ddc,timed_endpoints,47672
+ddc,wire_length_um,246611

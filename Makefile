@@ -19,6 +19,7 @@ ci: model-check ci-signoff flow-ci equiv-ci ci-early floorplan-check-test
 
 model-check: vectors-check
 	$(PYTHON_EXE) model/gen_sincos_table.py --check
+	cd model && $(PYTHON_EXE) gen_halfband.py --check
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci

@@ -149,7 +149,12 @@ symmetric:
 In each filter, the coefficients other than the centre sum to 65536, so the
 gain at zero frequency is exactly 1. HB1 passes 0 to 0.1 of its input rate
 within 0.01 dB and stops 0.4 to 0.5 by 62 dB. HB2 passes 0 to 0.2 within
-0.1 dB and stops 0.3 to 0.5 by 39 dB.
+0.1 dB and stops 0.3 to 0.5 by 39 dB. Because a halfband's response mirrors
+about a quarter of its input rate, only the passband is fitted: the
+coefficients are an equal-ripple fit there, quantized with the rounding error
+put on the tap next to the centre. ``model/gen_halfband.py`` designs them, and
+its ``--check`` holds the model and the RTL to the design. With 23 taps, the
+39 dB of HB2 is what a transition band of 0.1 of the rate allows.
 
 With x the filter's input sequence (x[j] = 0 for j < 0) and h[0..L-1] the
 taps, a filter forms an output for each odd input index n = 1, 3, 5 and so on:

@@ -27,7 +27,10 @@ Sizes
    * - ``NUM_CARRIERS``
      - 4
      - Full load is four carriers decimating by 8, so 3 cannot carry it.
-       Five needs ten SRAMs, which do not fit two columns of the outline.
+       The first synthesis gave 51,745 cells at four carriers and 64,729 at
+       five, about 56,900 and 71,200 once placed, so four is the nearer to
+       50,000. Five would also need ten SRAMs, which do not fit two columns
+       of the outline.
    * - clk_dsp
      - 941 ps (1.0625 GHz)
      - SS, 0.63 V, 100 C, 5% OCV

@@ -73,3 +73,10 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_output_msps"
 min = 491.52
+
+# Outline fixed at RTL freeze: 54% starting utilization of the frozen scan
+# netlist on a 1.6:1 core, long side north-south (die 133.056 x 210.33 um)
+[[goal]]
+figure = "die_area_um2"
+min = 27985
+max = 27986

@@ -22,7 +22,8 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# Scan and test ports: 40% of the shifting clock's period, as for the other ports
+# Scan and test ports in functional mode: 40% of the clock that times them, as constraints
+# give the other ports (376 ps of clk_dsp; chain 7 has 4 ns of pclk)
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -33,6 +34,14 @@ output_ns = [0.0, 0.376]
 name = "test_mode"
 modes = ["func"]
 input_ns = [0.0, 0.376]
+
+# Shift mode: the tester runs both clocks at 100 MHz and gives the scan ports 40% of that
+# period, 4 ns. The other ports keep their functional budgets.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "*"

@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/tb.mk
 include signoff/checks.mk
+include flow/scan_chains.mk
 
 SIGNOFF_CONFIG = signoff/ddc.toml
 

@@ -137,6 +137,53 @@ $(addprefix $(VIEWS_DIR)/$(FLOW_BLOCK),.gds .lef .v .spef $(VIEW_CORNERS:%=_%.li
 	done
 	@ls $(VIEWS_DIR)
 
+# Views read back
+# The check reads the views as the chip integrator will, two instances of the block in a chip
+# netlist and one session a corner, and holds their port timing, pins and supply pins to the
+# routed layout, which is timed flat from the views' own constraints. It checks the views as
+# they stand and rebuilds nothing. The defaults below check build/views.
+VIEW_CHECK_VIEWS = $(VIEWS_DIR)
+VIEW_CHECK_DIR = $(FLOW_BUILD)/views_check
+VIEW_CHECK_RST = $(VIEWS_DIR)/views_check.rst
+VIEW_CHECK_TIMEOUT = 900
+
+# The sessions are short, and more threads gain nothing.
+views-check: FLOW_THREADS = 4
+views-check:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@rm -f $(VIEW_CHECK_DIR)/*.txt $(VIEW_CHECK_RST)
+	@$(PYTHON_EXE) $(FLOW_LIB)/check_views.py netlist --interface doc/interface.rst --out $(VIEW_CHECK_DIR)
+	@for side in flat chip; do for corner in $(VIEW_CORNERS); do \
+	    VIEW_CHECK=$$side VIEW_CORNER=$$corner VIEWS_DIR=$(VIEW_CHECK_VIEWS) VIEW_CHECK_DIR=$(VIEW_CHECK_DIR) \
+	        timeout $(VIEW_CHECK_TIMEOUT) $(PNR_RUN) $(FLOW_LIB)/check_views.tcl > $(VIEW_CHECK_DIR)/$${side}_$$corner.log 2>&1 \
+	        || { tail -n 30 $(VIEW_CHECK_DIR)/$${side}_$$corner.log; echo "views check: the $$side session at $$corner failed"; exit 1; }; \
+	done; done
+	@$(PYTHON_EXE) $(FLOW_LIB)/check_views.py compare --interface doc/interface.rst --views $(VIEW_CHECK_VIEWS) \
+	    --work $(VIEW_CHECK_DIR) --layout $(FLOW_BUILD)/$(VIEW_STAGE).def --rst $(VIEW_CHECK_RST)
+
+# The check must fail on two damaged copies of the views: link_valid moved to the east edge of
+# the LEF, and the SS setup arc of link_data[5] made 30 ps longer.
+VIEW_CASES_DIR = $(BUILD)/tests/views
+
+# $(call views_check_expect_failure,CASE,PATTERN) passes only if the check fails on CASE with PATTERN
+views_check_expect_failure = rm -rf $(VIEW_CASES_DIR)/$(1); \
+	$(PYTHON_EXE) tests/cases/damaged_views.py --case $(1) --views $(VIEWS_DIR) --out $(VIEW_CASES_DIR)/$(1)/views || exit 1; \
+	if $(MAKE) --no-print-directory views-check VIEW_CHECK_VIEWS=$(VIEW_CASES_DIR)/$(1)/views \
+	        VIEW_CHECK_DIR=$(VIEW_CASES_DIR)/$(1)/check VIEW_CHECK_RST=$(VIEW_CASES_DIR)/$(1)/views_check.rst \
+	        > $(VIEW_CASES_DIR)/$(1)/check.log 2>&1; then \
+	    cat $(VIEW_CASES_DIR)/$(1)/check.log; echo "the views check passed the damaged $(1) case"; exit 1; \
+	fi; \
+	grep '^FAIL' $(VIEW_CASES_DIR)/$(1)/check.log; \
+	grep -q '$(2)' $(VIEW_CASES_DIR)/$(1)/check.log \
+	    || { echo "the views check failed, but not with: $(2)"; exit 1; }; \
+	echo "the views check failed on the damaged $(1) case, as it must"
+
+views-check-bad:
+	@$(call views_check_expect_failure,pin,^FAIL link_valid is on the east edge on M4 in the LEF)
+	@$(call views_check_expect_failure,arc,^FAIL u_ddc0 link_data\[5\] setup ss)
+
+.PHONY: views-check views-check-bad
+
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pdn: $(FLOW_BUILD)/2_pdn.odb
 place: $(FLOW_BUILD)/3_place.odb
@@ -147,6 +194,8 @@ finish: $(FLOW_BUILD)/6_final.gds
 eco: $(FLOW_BUILD)/7_eco.gds
 views:
 	@$(MAKE) --no-print-directory view-files
+	@$(MAKE) --no-print-directory scan-chains
+	@$(MAKE) --no-print-directory views-check
 view-files: $(VIEWS_DIR)/$(FLOW_BLOCK).gds
 
 # Checks

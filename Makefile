@@ -28,11 +28,15 @@ ci-signoff:
 ci-early: $(FLOW_BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def --out $(BUILD)/signoff/early
 
-# Full sign-off from a clean build: every stage, the ECO, the command and the project's own checks
+# Full sign-off from a clean build: every stage, the ECO, the command and the project's own checks.
+# RELEASE=1 applies the release bars, under which nothing may be open, and RECORD=1 renews
+# runs/signoff.csv from the run.
+SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
+
 signoff: eco views
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ddc
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ddc
 	$(MAKE) own-checks
 
-own-checks: scan-shift reset-x vt-mix power-ratio
+own-checks: scan-shift reset-x vt-mix power-ratio scan-shift-bad reset-x-bad views-check-bad scan-chains-bad
 
 .PHONY: all ci model-check ci-signoff ci-early signoff own-checks

@@ -8,7 +8,9 @@ operation, limits and mode changes, and budgets. They worked concrete cases
 through the plan and recomputed its budgets. The faults below were checked
 against the plan and the ASAP7 files, and the plan was corrected before any
 RTL was written. Each serious finding is covered by a testbench run or a flow
-run, named in the last column.
+run, named in the last column. Where a testbench run covers a finding, a
+planted fault shows that the run catches it. Sign-off's faults check patches
+the fault into a copy of the RTL and requires the named run to fail on it.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,8 @@ run, named in the last column.
      - Bench runs ``workload`` (SLOT_PERIOD 2,048, no OVERFLOW),
        ``slot_limits`` (largest SLOT_PERIOD of each decimation, and one past
        it that must overflow) and ``release`` (a strobe that cuts a period
-       short or stretches it).
+       short or stretches it). The planted fault ``fault_single_release``,
+       one release per strobe, fails ``workload``.
    * - The throughput figure could not fail. Output samples over accepted
        samples times 983.04 gives 491.52 for any design that loses nothing.
      - serious
@@ -35,7 +38,9 @@ run, named in the last column.
        at least 32,768 cycles apart, over the simulated time, and the run
        fails on OVERFLOW, LATE or MISSED.
      - ``workload`` and its FIGURE line. ``throttle`` shows a lower figure
-       with TREADY held below the rate.
+       with TREADY held below the rate. ``fault_slow_port``, a port that
+       takes a word one cycle in eight, fails ``workload`` with a figure of
+       265.67.
    * - The release latency did not fit 5 cycles. The strobe's port and copy
        registers started the count 3 cycles late, and separate capture, FIFO,
        skid and port registers put TVALID at r + 5.
@@ -45,6 +50,8 @@ run, named in the last column.
        skid buffer's main stage, so TVALID is high in r + 3.
      - ``release`` checks the first beat of every slot released with TREADY
        high and the port idle against r + 3 and the 5-cycle bound.
+       ``fault_late_first_beat``, with the first beat in r + 6, fails
+       ``release``.
    * - A reset of one side broke the bridge's toggle pair, so a held write
        could run again after a clk_dsp reset, and a waiting write could end
        without PSLVERR though it never happened.
@@ -56,6 +63,8 @@ run, named in the last column.
        transfer, both together at minimum length, and an access in the first
        cycle after each reset ends. Sign-off's gate simulation repeats every
        run from three random start states and from all ones.
+       ``fault_reset_answer_okay``, an answer without PSLVERR while clk_dsp
+       is in reset, fails ``resets``.
    * - Disabling a carrier in mid-slot stopped its SRAM clock, so TVALID fell
        before TLAST and the arbiter hung. A quick re-enable cleared the read
        pointer of a slot still being sent.
@@ -63,7 +72,9 @@ run, named in the last column.
      - A released slot keeps its read side, SRAM clock and grant until TLAST.
        The enable clear leaves the read side alone until then.
      - ``enable``: disable, and disable then enable, at the first, a middle
-       and the last beat, with and without backpressure.
+       and the last beat of the second and of the third slot after a strobe,
+       with and without backpressure. ``fault_disable_cuts_slot``, a disable
+       that clears the read side, fails ``enable``.
    * - The APB slave could complete a transfer while its own reset was still
        being released, and a bridge that waited for SETUP hung.
      - serious
@@ -71,13 +82,16 @@ run, named in the last column.
        bridge starts from SETUP or ACCESS.
      - ``registers`` and ``resets``: accesses in each of the first pclk
        cycles after presetn rises, with reads checked.
+       ``fault_apb_setup_only``, a slave that takes an access only in SETUP,
+       fails ``resets``.
    * - Five carriers do not fit. Ten SRAMs in two columns need 210 um of an
        outline about 196 um tall.
      - serious if 5 is chosen
      - The column check is N x 42 um plus halos, and 5 carriers would need a
        new, reviewed SRAM arrangement.
      - Four carriers are kept. The floorplan check in CI holds macro fit,
-       orientation and pin sides.
+       orientation and pin sides, and ``floorplan-check-test`` shows it
+       failing on a placed layout with one SRAM turned the wrong way.
    * - The carrier count was judged on synthesis cells, though every SRAM
        input needs 50 ps of hold, which could cost about five buffers each.
      - serious when the counts straddle 50,000
@@ -86,7 +100,8 @@ run, named in the last column.
      - The first synthesis gave 51,745 cells at four carriers and 64,729 at
        five, and run 008 placed 57,328 cells. Hold at FF is +9.7 ps in
        sign-off, with 2,524 hold buffers in all: 1,168 at the clock tree
-       stage, 1,089 at global route and 267 after routing (run 008).
+       stage, 1,089 at global route and 267 after routing (run 008). The
+       record of run 009 breaks them down by the class of path they serve.
    * - The SRAMs draw about twice the power that the grid assumes, because a
        free-running SRAM clock costs about 2.9 mW per macro.
      - minor
@@ -117,7 +132,8 @@ reviewer who read only the requirements and the specification.
      - The synchronizer stages and the acknowledge have no reset, and the
        text now says so. The RTL already had none.
      - ``resets``: the clk_dsp reset alone in each cycle of a CTRL write,
-       with the register read back after it.
+       with the register read back after it. ``fault_request_sync_reset``,
+       a request synchronizer cleared by the clk_dsp reset, fails ``resets``.
    * - A joint reset clears the clk_dsp error bit to 0, so a write dropped
        while clk_dsp was in reset can complete as OKAY if ``presetn`` falls
        in the last cycles of the transfer.
@@ -137,14 +153,21 @@ reviewer who read only the requirements and the specification.
      - serious (as written)
      - The plan requires O below P. The specification had allowed O above
        P and now states the requirement and what happens otherwise.
-     - ``release`` and ``workload`` use offsets below the period.
+     - ``release`` and ``workload`` use offsets below the period, and
+       ``registers`` checks that a period not above the held offset is
+       refused. ``fault_offset_above_period``, which takes such a period,
+       fails ``registers``.
    * - A re-enable while the old slot is still being read seemed to write
        into that slot's bank.
      - serious (as written)
      - The enable clears the write address, not the bank choice, so writes
        go to the other bank. The RTL already worked so. The text is fixed.
      - ``enable``: disable then enable at the first, a middle and the last
-       beat, with backpressure.
+       beat, with backpressure, on the second and on the third slot after a
+       strobe, so that the slot lies in each bank in turn.
+       ``fault_enable_bank_reset``, an enable clear that returns the write
+       bank to bank 0, fails ``enable``. The first form of the test used only
+       the second slot, whose bank the fault leaves alone, and passed it.
    * - The release latency claim left out a carrier whose own previous slot
        is still being read.
      - minor
@@ -185,7 +208,9 @@ changed where the case held.
        toggle. No change.
      - ``resets``: overlaps of 1 to 15 ns in steps of 2 ns, at both toggle
        parities; CTRL reads 0 and no slot is sent. It passed before and
-       after the other changes.
+       after the other changes. ``fault_overlap_replay``, an acknowledge
+       cleared when clk_dsp sees both resets, fails ``resets`` at the 1 ns
+       overlap.
    * - Whole-slot arbitration: carrier 0 at SLOT_PERIOD 512 beside three
        carriers at 4,096 waits about 711 cycles behind them, so its next
        release is deferred and LATE is set on a quarter-loaded port.
@@ -195,13 +220,15 @@ changed where the case held.
        requires of the front end's input.
      - ``slot_limits``: carrier 0 at 1,024 beside three at 4,096 with equal
        offsets, no LATE, last beat at most 834 cycles after the release.
-       ``registers``: 1,023 refused, 1,024 taken.
+       ``registers``: 1,023 refused, 1,024 taken. ``fault_short_period``,
+       which takes periods down to 512, fails ``registers``.
    * - Offsets 0 and 1 need a release before the strobe has reached the
        carrier.
      - serious
      - Already handled. Offsets below 4 are refused, and the plan says which
        old points still happen after a strobe.
-     - ``registers``: offsets 0 to 3 refused.
+     - ``registers``: offsets 0 to 3 refused. ``fault_small_offset``, which
+       takes them, fails ``registers``.
    * - A strobe between the RELEASE_OFFSET and SLOT_PERIOD writes takes a
        mixture of the old and new pair.
      - serious
@@ -209,6 +236,8 @@ changed where the case held.
        in one cycle and is refused unless the offset is below the period.
      - ``release``: a strobe between the two writes keeps the old pair, and
        the next one takes the new pair. ``registers``: the refusals.
+       ``fault_offset_not_held``, an offset that reaches the carrier at once,
+       fails ``release``.
    * - A carrier enabled long before its first strobe fills its bank,
        drops samples, and then sends the oldest ones as its first slot.
      - serious
@@ -216,7 +245,8 @@ changed where the case held.
        reaches the carrier.
      - ``enable``: a carrier enabled 20,000 cycles before its first strobe
        sets no OVERFLOW and its first slot matches the model from the
-       strobe on.
+       strobe on. ``fault_early_samples``, which takes samples from the
+       enable on, fails ``enable``.
 
 The new checks of the last three rows were seen to fail on the RTL from before
 the change.

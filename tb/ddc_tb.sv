@@ -1753,16 +1753,19 @@ module ddc_tb;
     link_mode = LINK_OFF;
   endtask
 
-  // Disable, and disable then enable, while a released slot is on the port
-  task automatic enable_case(input int position, input bit backpressure, input bit reenable, input int bridge_delay);
+  // Disable, and disable then enable, while a released slot is on the port.
+  // The slot is the second or the third after the strobe, so that each
+  // bank in turn holds the slot that the enable clear must leave alone.
+  task automatic enable_case(input int position, input bit backpressure, input bit reenable, input int slot,
+                             input int bridge_delay);
     longint release_point;
     longint target;
     int generation_before;
     int packets_before;
     string what;
 
-    what = $sformatf("%s at the %s beat%s", reenable ? "disable then enable" : "disable",
-                     position == 0 ? "first" : position == 1 ? "middle" : "last",
+    what = $sformatf("%s at the %s beat of the %s slot%s", reenable ? "disable then enable" : "disable",
+                     position == 0 ? "first" : position == 1 ? "middle" : "last", slot == 0 ? "second" : "third",
                      backpressure ? " with backpressure" : "");
     $display("ddc_tb: cycle %0d: %s", cycle, what);
     if (!shadow_enable[0]) begin
@@ -1774,6 +1777,7 @@ module ddc_tb;
     packets_before = packets[0];
     release_point = sequence_next[0];
     if (release_point - cycle < 200) release_point += sequence_period[0];
+    release_point += slot * sequence_period[0];
 
     if (backpressure) begin
       wait_cycle(release_point - 20);
@@ -1847,7 +1851,9 @@ module ddc_tb;
     for (int backpressure = 0; backpressure < 2; backpressure++) begin
       for (int position = 0; position < 3; position++) begin
         for (int reenable = 0; reenable < 2; reenable++) begin
-          enable_case(position, backpressure[0], reenable[0], bridge_delay);
+          for (int slot = 0; slot < 2; slot++) begin
+            enable_case(position, backpressure[0], reenable[0], slot, bridge_delay);
+          end
         end
       end
     end

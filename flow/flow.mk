@@ -226,6 +226,11 @@ floorplan-check-test: $(FLOW_BUILD)/3_place.def
 	@grep '^FAULT' $(BUILD)/tests/check_flipped_macro.log
 	@echo "floorplan check failed on the flipped SRAM, as it must"
 
+# Hold buffers of the last layout by the class of path that they serve and the stage that added them
+hold-classes: $(FLOW_BUILD)/$(VIEW_STAGE).def
+	$(PYTHON_EXE) $(FLOW_LIB)/hold_classes.py $< --stage "Clock tree=$(FLOW_BUILD)/4_cts.def" \
+	    --stage "Global route=$(FLOW_BUILD)/5_groute.def" --stage "Route=$(FLOW_BUILD)/5_route.def"
+
 # Early sign-off on the placed layout, in its own folder
 flow-early: $(FLOW_BUILD)/3_place.def
 	signoff run signoff/$(FLOW_BLOCK).toml --early $(FLOW_BUILD)/3_place.def --out $(BUILD)/signoff/$(FLOW_BLOCK).early
@@ -238,4 +243,4 @@ flow-picture:
 	convert $(FLOW_BUILD)/layout.png -colors 64 $(FLOW_BUILD)/layout.png
 
 .PHONY: FORCE synth floorplan pdn place cts groute route finish eco views view-files flow-check floorplan-check flow-ci \
-        floorplan-check-test flow-early flow-picture
+        floorplan-check-test flow-early flow-picture hold-classes

@@ -29,8 +29,12 @@ ci-early: $(FLOW_BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def --out $(BUILD)/signoff/early
 
 # Full sign-off from a clean build: every stage, the ECO, the command and the project's own checks.
-# RELEASE=1 applies the release bars, under which nothing may be open, and RECORD=1 renews
-# runs/signoff.csv from the run.
+# RECORD=1 renews runs/signoff.csv from the run. RELEASE=1 applies the release bars, under which
+# nothing may be open and the figures must match the committed record, so a release is a run of
+# its own after the record has been committed.
+ifeq ($(RELEASE)$(RECORD),11)
+$(error RELEASE=1 compares with the committed record, so it cannot be given with RECORD=1)
+endif
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
 signoff: eco views

@@ -129,7 +129,7 @@ def main():
     print(rule)
     for index, row in enumerate(rows):
         print(" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-        if index == 0 or index == len(rows) - 2:
+        if index == 0:
             print(rule)
     print(rule)
 

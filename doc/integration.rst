@@ -6,34 +6,98 @@ The DDC is delivered as one hard macro, ``ddc``, placed twice in the modem, once
 each RFIC link. Both instances use the same GDS and views, and nothing in them depends
 on the instance. This note says what the chip integrator needs beyond the ports and
 registers (Riverview DDC: ports and registers) and the plan (Riverview DDC: the plan).
+Every figure here names the run that gave it. The runs are listed in ``runs/runs.csv``
+with their commits, and the release run is run 010.
 
 Views
 =====
 
-``make views`` writes the hand-off set to ``build/views`` from the last layout.
+``make views`` writes the hand-off set to ``build/views`` from the last layout and then
+reads it back (see Reading the views back below).
 
-===================== ===========================================================
- File                  Use
-===================== ===========================================================
- ``ddc.gds``           layout; the SRAMs are empty cells, to be merged with the
-                       SRAM's own GDS at the chip level
- ``ddc.lef``           abstract for placement and routing at the chip level
- ``ddc_ss.lib``        timing model at SS, 0.63 V, 100 C
- ``ddc_ff.lib``        timing model at FF
- ``ddc.v``             scan-inserted netlist
- ``ddc.spef``          parasitics of the block's own wires
- ``ddc_func.sdc``      functional constraints of the block
- ``ddc_shift.sdc``     scan shift constraints of the block
-===================== ===========================================================
+========================== ===========================================================
+ File                       Use
+========================== ===========================================================
+ ``ddc.gds``                layout; the SRAMs are empty cells, to be merged with the
+                            SRAM's own GDS at the chip level
+ ``ddc.lef``                abstract for placement and routing at the chip level
+ ``ddc_ss.lib``             timing model at SS, 0.63 V, 100 C
+ ``ddc_ff.lib``             timing model at FF
+ ``ddc.v``                  scan-inserted netlist, without fill and tap cells
+ ``ddc.spef``               parasitics of the block's own wires
+ ``ddc_func.sdc``           functional constraints of the block
+ ``ddc_shift.sdc``          scan shift constraints of the block
+ ``ddc_scan.def``           scan chains as a DEF SCANCHAINS section
+ ``ddc_scan_chains.txt``    scan chains in shift order, with the inversion at each flop
+ ``views_check.rst``        the read-back comparison below
+========================== ===========================================================
 
 The timing models are written one corner per session, from constraints without a
-driving cell on the clock port, so hold at the chip level is not hidden by the slow
-corner's clock-to-output.
+driving cell on the clock port. With both corners loaded, the fast model would get the
+slow corner's clock-to-output and hide hold misses at the chip level, and a driving cell
+on the clock port would be counted into every arc.
 
-Outline and pins
-================
+Reading the views back
+======================
 
-The die is 133.06 x 210.33 um, long side north-south. Signal pins are on M4 on the
+``make views`` reads the views back as the chip will. It links two instances of the
+block in a chip netlist from ``ddc.lef`` and one corner's Liberty, the second instance
+mirrored (FN), in one session per corner. It times every port bit of both instances
+from chip ports with 4 fF loads and no driving cell, and compares each group's worst
+figure with flat timing of the routed block on its own parasitics, from the constraints
+that the models were written from. A figure fails beyond 5 ps or 5%, whichever is
+larger. The check also holds the LEF to the layout: its size is the die, every signal
+pin is on its planned edge and layer and at its place in the DEF, and its supply pins
+are the DEF's M9 straps. ``make views-check-bad`` moves a pin and lengthens an arc in
+copies of the views, and the check must fail on both.
+
+In run 010 every figure agreed within 0.5 ps (``build/views/views_check.rst``):
+
+============================ ====================== ==================== ====================
+ Group                        Figure                 SS Liberty / flat    FF Liberty / flat
+                                                     (ps)                 (ps)
+============================ ====================== ==================== ====================
+ link inputs                  setup                  -48.2 / -48.2        -43.7 / -43.7
+ link inputs                  hold                   125.5 / 125.5        89.4 / 89.4
+ m_axis_tready                setup                  178.6 / 178.6        89.9 / 89.9
+ m_axis_tready                hold                   123.9 / 123.9        85.1 / 85.1
+ frame_strobe                 setup                  -46.3 / -46.3        -45.2 / -45.2
+ frame_strobe                 hold                   116.4 / 116.4        87.7 / 87.7
+ link_resync                  clock-to-output late   349.9 / 349.7        191.8 / 191.7
+ link_resync                  clock-to-output early  292.8 / 292.9        165.1 / 165.2
+ AXI outputs                  clock-to-output late   383.4 / 382.9        208.8 / 208.5
+ AXI outputs                  clock-to-output early  301.3 / 301.3        169.2 / 169.2
+ APB inputs                   setup                  610.1 / 610.1        285.8 / 285.7
+ APB inputs                   hold                   -6.3 / -6.3          8.0 / 8.0
+ APB outputs                  clock-to-output late   278.5 / 278.1        137.9 / 137.8
+ APB outputs                  clock-to-output early  197.6 / 197.6        103.6 / 103.6
+ clk_dsp                      insertion min          152.9 / 152.9        96.7 / 96.7
+ clk_dsp                      insertion max          204.7 / 204.7        135.0 / 135.0
+ pclk                         insertion min          52.6 / 52.6          34.0 / 34.0
+ pclk                         insertion max          56.5 / 56.5          36.8 / 36.8
+============================ ====================== ==================== ====================
+
+Setup and hold are the constraints at the block's pin against the clock edge at its clock
+pin, and clock-to-output runs from the clock pin to the output at 4 fF. The insertion
+delay is nominal, from the clock pin to the registers and SRAMs.
+
+The models' delay and clock tree arcs are nominal, while their setup and hold arcs
+already carry the block's 5% OCV derates. The chip must therefore derate the block's
+delay arcs by 5%, early and late, as it derates its own cells. Without that, the early
+clock-to-output reads about 5% long (308.2 ps in the model against 292.9 ps flat at
+``link_resync`` at SS) and hides that much of any hold miss at the chip level. Clock
+uncertainty is not in the arcs, and the chip adds its own.
+
+The check leaves some things out. The reset and scan ports are only checked for presence
+and direction, ``apb_penable`` has no path because the block does not read it, and
+minimum period, pulse width, pin capacitances and the tables away from a sharp input and
+4 fF are not compared. The GDS, SPEF and SDC are only checked to exist, and the chip
+netlist has no wires of its own.
+
+Outline, pins and orientation
+=============================
+
+The die is 133.056 x 210.33 um, long side north-south. Signal pins are on M4 on the
 west and east edges and on M5 on the north edge. The south edge has no pins.
 
 ========= ==================================================================
@@ -47,32 +111,132 @@ west and east edges and on M5 on the north edge. The south edge has no pins.
 ========= ==================================================================
 
 The link sample arrives with 329 ps left in the cycle, so the repeated route from the
-PHY must deliver it within the 612 ps of the budget. The link pins face the PHY on the
-west side for that reason.
+PHY must deliver it within the 612 ps of the budget. The link pins must face their PHY,
+and the north pins must stay on the north side, where the APB and the frame strobe
+arrive. That leaves two orientations:
+
+============= ==================== ================ ========================================
+ Orientation   Link and clk_dsp     North pins       Use
+============= ==================== ================ ========================================
+ N             west                 north            PHY to the west of the instance
+ FN            east                 north            PHY to the east of the instance
+ FS            west                 south            not allowed
+ S             east                 south            not allowed
+============= ==================== ================ ========================================
+
+FN mirrors the block about its vertical axis. The link and ``clk_dsp`` pins move to
+the east edge and the AXI port to the west edge, at the same heights, and the order of
+the north pins along the edge is reversed. The M9 supply straps run north-south, so the
+mirror moves each strap to 133.056 um minus its x position, and VDD and VSS trade places
+on the chip's strap grid (VSS nearest the west edge in N, VDD in FN). The chip grid must
+be drawn to match each instance. A mirrored copy must still be placed on the routing
+tracks, as the unmirrored one is. The LEF has no SYMMETRY statement, so a placer that
+honours one must be told that the block may be mirrored about Y.
+
+What the block assumes of its neighbours
+========================================
+
+The block was closed, and its Liberty written, on these assumptions. A neighbour that
+breaks one must be timed at the chip level with the flat netlist and SPEF.
+
+============================ ============================================================
+ Assumption                   Value
+============================ ============================================================
+ Input drive                 every input, clocks too, is driven by a BUFx4 of the LVT
+                             library or something at least as strong
+ Output load                 4 fF on every output, a neighbour's input pin and a short
+                             wire to it
+ Port budgets                link 612 ps, AXI 376 ps, ``frame_strobe`` 424 ps, APB 5 ns,
+                             each way, counted from the mean clock arrival at the block's
+                             registers, not from the clock pin
+ Scan ports                  40% of the clock that times them in func mode (376 ps on
+                             clk_dsp, 4 ns on pclk for chain 7), 4 ns in shift at 100 MHz
+ ``scan_en``, ``test_mode``   tied low in func mode, held high through shift
+============================ ============================================================
+
+Because the budgets count from the mean arrival, the chip's clock tree must deliver
+``clk_dsp`` and ``pclk`` to the block's pins early by the block's own insertion delay
+(see Clocks and resets), or the chip must time the link and AXI paths flat.
+
+What the chip must give the block
+=================================
+
+- Both clocks running while either reset is asserted, and through both resets.
+- Each reset held low for at least 40 ns.
+- The chip grid's share of the static drop. The block's own drop is 0.46% of the supply
+  on VDD and 0.39% on VSS (run 010, estimate: the SRAM has a typical view only),
+  fed from its M9 straps with ideal supplies. The limit of 2% on each rail applies to
+  the block alone, so the chip grid must keep its own drop small enough for the sum to
+  meet the chip's budget.
+- The SRAM's GDS, merged at the chip level into the eight empty ``fakeram_256x64``
+  cells of ``ddc.gds``.
+- Supply straps over the block on M8 and above only. The block uses M1 to M7 for
+  signals, and M8 and M9 for power.
 
 Power
 =====
 
 VDD and VSS are M9 straps 1.6 um wide at a 21.6 um pitch, which are the block's supply
-pins. The chip grid lands on them from above. M8 and M9 carry only power, and signals
-use M1 to M7, so the chip may route over the block on M8 and above only with supply
-straps. The static drop inside the block is held to 2% of the supply on each rail with
-1.5 mW per SRAM. That is the block's share. The drop in the chip grid above it adds to
-it, so the chip's own budget must leave room for it.
+pins. The chip grid lands on them from above.
+
+``make power-ratio`` (part of ``make`` and ``make signoff``) simulates three testbench
+runs on the final netlist and reports each run's power at TT with the final layout's
+parasitics (``7_eco.spef``) and the functional constraints. It writes one report for
+each run to ``build/dft/power/RUN.power`` and the table below, from run 010, to
+``build/dft/power_ratio.txt``.
+
+============================== ============== ============ ========== ========== ==========
+ Run                            Standard       of which     SRAM       Total      Share of
+                                cells (mW)     clock (mW)   (mW)       (mW)       full load
+============================== ============== ============ ========== ========== ==========
+ Full load, four carriers by 8  28.31          3.56         2.30       30.61      100.0%
+ Partial, one carrier by 32     6.01           1.48         1.11       7.12       21.2%
+ Idle, no carrier enabled       2.59           1.16         1.03       3.62       9.1%
+============================== ============== ============ ========== ========== ==========
+
+The share is that of the standard cells, which is what the idle and partial-load
+targets bound. The SRAM column is an estimate: it rests on the SRAM's typical-only
+Liberty view. The sign-off power check reports 42.3 mW for the full-load run
+at TT (run 010), because it adds a fixed 1.5 mW for each SRAM to what the view
+gives.
 
 Clocks and resets
 =================
 
-``clk_dsp`` (941 ps) and ``pclk`` (10 ns) are asynchronous. Both must run while
-either reset is asserted, and each reset must be held low for at least 40 ns. The
-clk_dsp tree has an insertion delay of about 240 ps at SS, which the timing models
-include. Port budgets count from the mean clock arrival at the block's registers.
+``clk_dsp`` (941 ps) and ``pclk`` (10 ns) are asynchronous. The mean insertion delay
+from the clock pin to the registers, as sign-off measured it in run 010:
+
+========= ========= ========= =========
+ Clock     SS        TT        FF
+========= ========= ========= =========
+ clk_dsp   206 ps    154 ps    126 ps
+ pclk      71 ps     53 ps     43 ps
+========= ========= ========= =========
+
+The timing models carry these delays in their arcs. Port budgets count from the mean
+arrival, as said above.
 
 Test
 ====
 
-Every flop is a scan flop. There are eight chains, seven on ``clk_dsp`` of about 1,620
-flops each and one on ``pclk`` of 88 flops. ASAP7's scan flop has only an inverted
-output, so data inverts at each flop along a chain. In shift mode ``scan_en`` and
-``test_mode`` are 1 and both clocks run at 100 MHz. The chains' order is in
-``build/flow/ddc/scan_chains.rpt`` after a build.
+Every flop is a scan flop. There are eight chains, seven on ``clk_dsp`` and one on
+``pclk``. ASAP7's scan flop has only an inverted output, so data inverts at each flop
+along a chain. In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+100 MHz. ``ddc_scan.def`` and ``ddc_scan_chains.txt`` give each chain's clock, ports,
+length and order, and the inversion at each flop:
+
+======= ========= =============== ================ ======== =================== ===========
+ Chain   Clock     Scan in         Scan out         Length   scan_out polarity   Inverters
+======= ========= =============== ================ ======== =================== ===========
+ 0       clk_dsp   ``scan_in[0]``  ``scan_out[0]``  1633     inverted            10
+ 1       clk_dsp   ``scan_in[1]``  ``scan_out[1]``  1633     inverted            2
+ 2       clk_dsp   ``scan_in[2]``  ``scan_out[2]``  1633     inverted            34
+ 3       clk_dsp   ``scan_in[3]``  ``scan_out[3]``  1633     inverted            14
+ 4       clk_dsp   ``scan_in[4]``  ``scan_out[4]``  1633     inverted            12
+ 5       clk_dsp   ``scan_in[5]``  ``scan_out[5]``  1633     inverted            30
+ 6       clk_dsp   ``scan_in[6]``  ``scan_out[6]``  1634     same                24
+ 7       pclk      ``scan_in[7]``  ``scan_out[7]``  88       same                0
+======= ========= =============== ================ ======== =================== ===========
+
+The inverters column counts the inverters on the chain's paths between flops, which
+add to the inversion of each flop.

@@ -7,3 +7,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 006,2026-12-25,uncommitted,7_eco,30.0,0.0,11.7,0,0,9231.4,56724,routed hold margin 12 ps: 249 hold buffers after routing; sign-off timing group PASS with setup +37.0 ps (SS) and hold +11.2 ps (FF); views and picture from this run
 007,2026-12-25,2aafd7f,7_eco,30.0,0.0,11.7,0,0,9231.4,56724,full sign-off of run 006's layout after the outline was frozen: SIGNOFF PASS with setup +36.95 ps (SS) and hold +11.21 ps (FF)
 008,2026-12-25,b2cd7ff,7_eco,25.9,0.0,10.4,0,0,9231.7,57328,RTL of the second review (offset and period pair, period floor, discard until strobe) on the frozen outline: SIGNOFF PASS with setup +30.5 ps (SS) and hold +9.7 ps (FF)
+009,2026-12-25,2cfc38b,7_eco,25.9,0.0,10.4,0,0,9231.7,57328,recording run from a fresh clone with an empty build folder: SIGNOFF PASS with --record; the layout is byte-identical to run 008's and every recorded figure equal; die-area goal met; 14 of 14 planted faults caught
+010,2026-12-25,37e1796,7_eco,25.9,0.0,10.4,0,0,9231.7,57328,release 1.0 from a fresh clone with an empty build folder: SIGNOFF PASS with --release (record 17 of 17); views check 36 of 36 figures within 0.5 ps; own checks and their damaged twins as they must be

@@ -20,7 +20,8 @@ reads it back (see Reading the views back below).
 ========================== ===========================================================
  ``ddc.gds``                layout; the SRAMs are empty cells, to be merged with the
                             SRAM's own GDS at the chip level
- ``ddc.lef``                abstract for placement and routing at the chip level
+ ``ddc.lef``                abstract for placement and routing at the chip level,
+                            with SYMMETRY Y
  ``ddc_ss.lib``             timing model at SS, 0.63 V, 100 C
  ``ddc_ff.lib``             timing model at FF
  ``ddc.v``                  scan-inserted netlist, without fill and tap cells
@@ -48,8 +49,53 @@ figure with flat timing of the routed block on its own parasitics, from the cons
 that the models were written from. A figure fails beyond 5 ps or 5%, whichever is
 larger. The check also holds the LEF to the layout: its size is the die, every signal
 pin is on its planned edge and layer and at its place in the DEF, and its supply pins
-are the DEF's M9 straps. ``make views-check-bad`` moves a pin and lengthens an arc in
-copies of the views, and the check must fail on both.
+are the DEF's M9 straps. The LEF's SYMMETRY must allow exactly the orientations that
+the table in Outline, pins and orientation allows, and each instance of the chip
+netlist must be placed in one of them.
+
+The reset pins are timed against each clock in turn. Each of them enters a reset
+synchronizer of plain scan flops in its own domain and another one in the other domain
+(ASAP7's scan flop has no asynchronous reset), so the model gives ``dsp_rst_n`` and
+``presetn`` a setup arc to both clocks and no recovery, removal or hold arc. The views'
+constraints bound the wire from each pin to its first stages by a max delay that
+ignores clock latency, while the arcs hold the plain setup relation, latency included.
+The flat side therefore drops that bound for the comparison. It lists every check
+behind a reset pin, so that a recovery check in the layout or in the model would be
+seen even behind a setup check. Both pins are asynchronous, and a chip may leave these
+arcs untimed.
+
+Each pin's capacitance is compared too. The timing model gives a pin the capacitance
+of its whole port net in the layout, as rise and fall ranges: the pins of the cells on
+the net and its wire from the SPEF. For ``dsp_rst_n`` at SS that is the input buffer's
+pin (BUFx2, 0.3608 to 0.5065 fF) and 0.1837 fF of wire, 0.5445 to 0.6902 fF, which is
+the model's range. An output gets the capacitance of its port wire. The check reads
+each model pin at the chip level and from the Liberty's ``capacitance`` attribute, and
+each port net of the routed block with its SPEF, and fails a pin that differs by more
+than 0.005 fF at either end of its range. Both sides come from the same SPEF and cell
+libraries, so they can only differ by rounding. The limit is below the smallest port
+wire (0.0084 fF, on ``test_mode`` and ``apb_penable``, which reach no cell), so views
+written without the port wires fail, and 0.005 fF moves a BUFx4 driving the pin by less
+than 0.01 ps at SS.
+
+``make views-check-bad`` damages copies of the views in seven ways, and the check must
+fail on each:
+
+============= ======================================= ==========================================
+ Case          Damage                                  Fault reported
+============= ======================================= ==========================================
+ pin           ``link_valid`` moved to the east edge   pin on the east edge and away from the
+               of the LEF                              DEF, both instances
+ arc           SS setup arc of ``link_data[5]``        Liberty -22.9 ps, flat -52.9 ps
+               30 ps longer
+ symmetry      SYMMETRY taken out of the LEF           only N allowed, ``u_ddc1`` placed FN
+ mirror        SYMMETRY X Y in the LEF                 FS and S allowed as well
+ reset         SS setup arc of ``dsp_rst_n`` to        Liberty -56.8 ps, flat -86.8 ps
+               clk_dsp 30 ps longer
+ recovery      SS setup arc of ``presetn`` to pclk     recovery check in the Liberty view,
+               turned into a recovery arc              setup check in the layout
+ capacitance   every capacitance of ``dsp_rst_n`` in   1.5214 fF in the Liberty, 0.7607 fF
+               the FF Liberty doubled                  flat
+============= ======================================= ==========================================
 
 In run 010 every figure agreed within 0.5 ps (``build/views/views_check.rst``):
 
@@ -81,6 +127,41 @@ Setup and hold are the constraints at the block's pin against the clock edge at 
 pin, and clock-to-output runs from the clock pin to the output at 4 fF. The insertion
 delay is nominal, from the clock pin to the registers and SRAMs.
 
+The views check on the release 1.0 layout, build of 2026-12-25, gave the same figures
+as run 010 above, and these for the reset pins:
+
+=========== ========= ==================== ====================
+ Pin         Clock     SS Liberty / flat    FF Liberty / flat
+                       setup (ps)           setup (ps)
+=========== ========= ==================== ====================
+ dsp_rst_n   clk_dsp   -86.8 / -86.8        -66.5 / -66.5
+ dsp_rst_n   pclk      19.6 / 19.6          0.9 / 0.9
+ presetn     clk_dsp   -88.1 / -88.1        -65.6 / -65.6
+ presetn     pclk      19.8 / 19.8          0.9 / 0.9
+=========== ========= ==================== ====================
+
+Both sides found setup checks alone behind the reset pins. The pin capacitances of the
+same run, with the largest pin of each group, agreed within 0.00001 fF on every pin:
+
+=============== ====================== =================== =================== ===========
+ Group           Largest pin            SS Liberty / flat   FF Liberty / flat   Wire (fF)
+                                        (fF)                (fF)
+=============== ====================== =================== =================== ===========
+ clocks          ``clk_dsp``            9.5369 / 9.5369     9.9964 / 9.9964     7.2715
+ resets          ``presetn``            0.7333 / 0.7333     0.8038 / 0.8038     0.2268
+ link inputs     ``link_data[20]``      0.8158 / 0.8158     0.8864 / 0.8864     0.3094
+ m_axis_tready   ``m_axis_tready``      0.6840 / 0.6840     0.7599 / 0.7599     0.1641
+ frame_strobe    ``frame_strobe``       0.6780 / 0.6780     0.7485 / 0.7485     0.1715
+ APB inputs      ``apb_pwdata[7]``      0.7991 / 0.7991     0.8696 / 0.8696     0.2926
+ scan inputs     ``scan_en``            2.0048 / 2.0048     2.2502 / 2.2502     0.8040
+ link_resync     ``link_resync``        2.6400 / 2.6400     2.6400 / 2.6400     2.6400
+ AXI outputs     ``m_axis_tdata[16]``   0.3559 / 0.3559     0.3559 / 0.3559     0.3559
+ APB outputs     ``apb_prdata[14]``     0.2916 / 0.2916     0.2916 / 0.2916     0.2916
+ scan outputs    ``scan_out[5]``        0.2315 / 0.2315     0.2315 / 0.2315     0.2315
+=============== ====================== =================== =================== ===========
+
+The LEF's SYMMETRY Y was read back as Y, which allows N and FN, as the notes do.
+
 The models' delay and clock tree arcs are nominal, while their setup and hold arcs
 already carry the block's 5% OCV derates. The chip must therefore derate the block's
 delay arcs by 5%, early and late, as it derates its own cells. Without that, the early
@@ -88,11 +169,13 @@ clock-to-output reads about 5% long (308.2 ps in the model against 292.9 ps flat
 ``link_resync`` at SS) and hides that much of any hold miss at the chip level. Clock
 uncertainty is not in the arcs, and the chip adds its own.
 
-The check leaves some things out. The reset and scan ports are only checked for presence
-and direction, ``apb_penable`` has no path because the block does not read it, and
-minimum period, pulse width, pin capacitances and the tables away from a sharp input and
-4 fF are not compared. The GDS, SPEF and SDC are only checked to exist, and the chip
-netlist has no wires of its own.
+The check leaves some things out, and its report lists each of them as not compared.
+The scan ports have no clock in the port table, so their timing is not compared, only
+their pins and capacitances. Hold and removal at the reset pins are false paths in the
+views' constraints, so neither side has them. ``apb_penable`` has no path because the
+block does not read it. Minimum period, pulse width and the tables away from a sharp
+input and 4 fF are not compared. The GDS, SPEF and SDC are only checked to exist, and
+the chip netlist has no wires of its own.
 
 Outline, pins and orientation
 =============================
@@ -130,8 +213,14 @@ the north pins along the edge is reversed. The M9 supply straps run north-south,
 mirror moves each strap to 133.056 um minus its x position, and VDD and VSS trade places
 on the chip's strap grid (VSS nearest the west edge in N, VDD in FN). The chip grid must
 be drawn to match each instance. A mirrored copy must still be placed on the routing
-tracks, as the unmirrored one is. The LEF has no SYMMETRY statement, so a placer that
-honours one must be told that the block may be mirrored about Y.
+tracks, as the unmirrored one is.
+
+The LEF says SYMMETRY Y, which allows the mirror about the y axis (FN) and nothing else
+(LEF/DEF Language Reference, MACRO, SYMMETRY). X would add FS, X with Y would add S as
+well, and R90 the quarter turns. Note that OpenROAD's ``place_macro`` accepts any
+orientation whatever the SYMMETRY says, so a chip script that places the block by hand
+must keep to N and FN itself. The LEF of run 010 was written before the statement was
+added, and the views check fails on it for that alone.
 
 What the block assumes of its neighbours
 ========================================

@@ -139,12 +139,14 @@ $(addprefix $(VIEWS_DIR)/$(FLOW_BLOCK),.gds .lef .v .spef $(VIEW_CORNERS:%=_%.li
 
 # Views read back
 # The check reads the views as the chip integrator will, two instances of the block in a chip
-# netlist and one session a corner, and holds their port timing, pins and supply pins to the
-# routed layout, which is timed flat from the views' own constraints. It checks the views as
+# netlist and one session a corner, and holds their port timing, pin capacitances, pins and
+# supply pins to the routed layout, which is timed flat from the views' own constraints, and the
+# LEF's symmetry to the orientations that the integration notes allow. It checks the views as
 # they stand and rebuilds nothing. The defaults below check build/views.
 VIEW_CHECK_VIEWS = $(VIEWS_DIR)
 VIEW_CHECK_DIR = $(FLOW_BUILD)/views_check
 VIEW_CHECK_RST = $(VIEWS_DIR)/views_check.rst
+VIEW_CHECK_NOTES = doc/integration.rst
 VIEW_CHECK_TIMEOUT = 900
 
 # The sessions are short, and more threads gain nothing.
@@ -158,11 +160,12 @@ views-check:
 	        timeout $(VIEW_CHECK_TIMEOUT) $(PNR_RUN) $(FLOW_LIB)/check_views.tcl > $(VIEW_CHECK_DIR)/$${side}_$$corner.log 2>&1 \
 	        || { tail -n 30 $(VIEW_CHECK_DIR)/$${side}_$$corner.log; echo "views check: the $$side session at $$corner failed"; exit 1; }; \
 	done; done
-	@$(PYTHON_EXE) $(FLOW_LIB)/check_views.py compare --interface doc/interface.rst --views $(VIEW_CHECK_VIEWS) \
-	    --work $(VIEW_CHECK_DIR) --layout $(FLOW_BUILD)/$(VIEW_STAGE).def --rst $(VIEW_CHECK_RST)
+	@$(PYTHON_EXE) $(FLOW_LIB)/check_views.py compare --interface doc/interface.rst --notes $(VIEW_CHECK_NOTES) \
+	    --views $(VIEW_CHECK_VIEWS) --work $(VIEW_CHECK_DIR) --layout $(FLOW_BUILD)/$(VIEW_STAGE).def --rst $(VIEW_CHECK_RST)
 
-# The check must fail on two damaged copies of the views: link_valid moved to the east edge of
-# the LEF, and the SS setup arc of link_data[5] made 30 ps longer.
+# The check must fail on each damaged copy of the views that tests/cases/damaged_views.py makes:
+# a pin moved, an arc shifted by 30 ps, the LEF's symmetry dropped or widened, a reset arc
+# shifted or turned into a recovery arc, and a pin capacitance doubled.
 VIEW_CASES_DIR = $(BUILD)/tests/views
 
 # $(call views_check_expect_failure,CASE,PATTERN) passes only if the check fails on CASE with PATTERN
@@ -181,6 +184,11 @@ views_check_expect_failure = rm -rf $(VIEW_CASES_DIR)/$(1); \
 views-check-bad:
 	@$(call views_check_expect_failure,pin,^FAIL link_valid is on the east edge on M4 in the LEF)
 	@$(call views_check_expect_failure,arc,^FAIL u_ddc0 link_data\[5\] setup ss)
+	@$(call views_check_expect_failure,symmetry,^FAIL u_ddc1 is placed FN)
+	@$(call views_check_expect_failure,mirror,^FAIL SYMMETRY X Y in the LEF allows FN)
+	@$(call views_check_expect_failure,reset,^FAIL u_ddc0 dsp_rst_n setup to clk_dsp ss: Liberty)
+	@$(call views_check_expect_failure,recovery,^FAIL u_ddc0 presetn to pclk ss: recovery checks in the Liberty view)
+	@$(call views_check_expect_failure,capacitance,^FAIL u_ddc0 dsp_rst_n capacitance ff: Liberty)
 
 .PHONY: views-check views-check-bad
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off views against the routed layout: chip netlist, port timing, pins and supplies."""
+"""Hand-off views against the routed layout: chip netlist, port timing and capacitance, pins, symmetry and supplies."""
 
 import argparse
 import re
@@ -23,6 +23,40 @@ GROUPS = (
     ("APB inputs", ("apb_paddr", "apb_psel", "apb_penable", "apb_pwrite", "apb_pwdata"), ("setup", "hold")),
     ("APB outputs", ("apb_prdata", "apb_pready", "apb_pslverr"), ("clock-to-output late", "clock-to-output early")),
 )
+
+# Port groups of the capacitance table, every port bit in one of them
+CAPACITANCE_GROUPS = (
+    ("clocks", ("clk_dsp", "pclk")),
+    ("resets", ("dsp_rst_n", "presetn")),
+    ("link inputs", ("link_data", "link_valid")),
+    ("m_axis_tready", ("m_axis_tready",)),
+    ("frame_strobe", ("frame_strobe",)),
+    ("APB inputs", ("apb_paddr", "apb_psel", "apb_penable", "apb_pwrite", "apb_pwdata")),
+    ("scan inputs", ("scan_en", "test_mode", "scan_in")),
+    ("link_resync", ("link_resync",)),
+    ("AXI outputs", ("m_axis_tdata", "m_axis_tvalid", "m_axis_tdest", "m_axis_tuser", "m_axis_tlast")),
+    ("APB outputs", ("apb_prdata", "apb_pready", "apb_pslverr")),
+    ("scan outputs", ("scan_out",)),
+)
+
+# The model and the layout take a pin's capacitance from the same SPEF and cell libraries, so
+# they differ only by the Liberty's rounding (0.00005 fF). 0.005 fF is below the smallest port
+# wire of the layout (0.0084 fF, on test_mode and apb_penable, which reach no cell), and moves a
+# BUFx4 at SS by under 0.01 ps.
+CAPACITANCE_TOLERANCE = 0.005
+
+# What the check leaves out, with the reason
+NOT_COMPARED = (
+    "scan_en, test_mode, scan_in and scan_out timing: the port table gives them no clock, so only "
+    "their pins, direction and capacitance are compared",
+    "minimum period and pulse width arcs: the flat timing has no figure to hold them to",
+    "delay and check tables away from a sharp input and 4 fF: both sides are timed at that one point",
+    "ddc.gds, ddc.spef, ddc_func.sdc and ddc_shift.sdc: only checked to exist",
+)
+
+# DEF orientations, and OpenROAD's names for them
+ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
+DEF_ORIENTATION = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MX": "FS", "MYR90": "FE", "MXR90": "FW"}
 
 # Pin edges and layers of the plan (Riverview DDC: the plan, Floorplan)
 WEST = ("clk_dsp", "link_data", "link_valid", "link_resync")
@@ -119,18 +153,26 @@ def read_session(path, faults):
     if not text.rstrip().endswith("end"):
         faults.append(f"{path.name} is cut short")
         return None
-    blocks = re.split(r"^(query .*|latency)$", text, flags=re.M)
+    blocks = re.split(r"^(query .*|capacitance .*|latency)$", text, flags=re.M)
     for line in blocks[0].splitlines():
         fields = line.split()
         if fields and fields[0] == "period":
             periods[fields[1]] = float(fields[2])
         elif fields and fields[0] == "liberty_pin":
             liberty[fields[1]] = fields[2]
+    resets, capacitance = {}, {}
     for head, body in zip(blocks[1::2], blocks[2::2]):
         if head == "latency":
             latency = read_latency(body, path, faults)
             continue
+        if head.startswith("capacitance "):
+            _, instance, port, direction = head.split()
+            capacitance[(instance, port)] = read_net(body, path, faults)
+            continue
         _, instance, port, direction, clock, delay = head.split()
+        if direction == "reset":
+            resets[(instance, port, clock, delay)] = read_reset(body, periods[clock], delay, path, faults)
+            continue
         if body.strip() == "No paths found.":
             continue
         slack = re.search(r"^\s*(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)", body, re.M)
@@ -150,7 +192,49 @@ def read_session(path, faults):
             figures[(instance, port, "clock-to-output late")] = arrival
         else:
             figures[(instance, port, "clock-to-output early")] = arrival
-    return {"figures": figures, "liberty": liberty, "latency": latency}
+    return {"figures": figures, "liberty": liberty, "latency": latency, "resets": resets, "capacitance": capacitance}
+
+
+# Checks from one reset pin to one clock: (kind of the worst, its figure, every kind found), or
+# None where nothing is timed. Setup and recovery read as the period less the slack, hold and
+# removal as the negative slack, as for the other inputs.
+def read_reset(body, period, delay, path, faults):
+    if body.strip() == "No paths found.":
+        return None
+    kinds = set()
+    worst = None
+    for report in re.split(r"^(?=Startpoint:)", body, flags=re.M)[1:]:
+        slack = re.search(r"^\s*(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)", report, re.M)
+        check = re.search(r"^\s*-?[\d.]+\s+-?[\d.]+\s+library (setup|hold|recovery|removal) time", report, re.M)
+        path_type = re.search(r"^Path Type: (\w+)", report, re.M)
+        if not (slack and check and path_type) or path_type.group(1) != delay:
+            faults.append(f"{path.name}: unparsed reset report: {report.strip().splitlines()[0]}")
+            return None
+        kinds.add(check.group(1))
+        if worst is None:
+            value = float(slack.group(1))
+            worst = (check.group(1), period - value if delay == "max" else -value)
+    if worst is None:
+        faults.append(f"{path.name}: unparsed reset report: {body.strip()[:60]}")
+        return None
+    return worst + (kinds,)
+
+
+# Capacitance of one net from report_net: pins, wire and total as (low, high), and each pin that
+# shows its own
+def read_net(body, path, faults):
+    figures = {}
+    for name in ("Pin", "Wire", "Total"):
+        match = re.search(rf"^ {name} capacitance: ([\d.]+)(?:-([\d.]+))?$", body, re.M)
+        if not match:
+            faults.append(f"{path.name}: unparsed net report: {body.strip().splitlines()[0] if body.strip() else 'empty'}")
+            return None
+        low = float(match.group(1))
+        figures[name.lower()] = (low, float(match.group(2) or low))
+    figures["pins"] = {}
+    for name, cell, low, high in re.findall(r"^ (\S+) (?:input|output|bidirect) \((\S+)\) ([\d.]+)(?:-([\d.]+))?(?: \(-?\d+, -?\d+\))?$", body, re.M):
+        figures["pins"][name] = (cell, float(low), float(high or low))
+    return figures
 
 
 # Rising-edge latency of each clock from report_clock_latency: {(clock, min|max): ps}
@@ -175,7 +259,7 @@ def read_latency(body, path, faults):
 
 # Timing figures: one row a group, figure and corner; every port bit is compared too
 def compare_timing(args, ports, faults):
-    rows = []
+    rows, capacitance_rows, unchecked = [], [], []
     work = Path(args.work)
     bits = {bit: (direction, clock) for _, direction, _, clock, port_bits in ports for bit in port_bits}
     for corner in CORNERS:
@@ -244,6 +328,123 @@ def compare_timing(args, ports, faults):
                                           f"flat {reference:.1f} ps")
                 rows.append((clock, f"insertion {bound}", corner, None, None if value is None else [round(value, 1)],
                              reference, difference, row_faults))
+
+        rows.extend(compare_resets(ports, corner, flat, chip, unchecked))
+        capacitance_rows.extend(compare_capacitance(args, ports, corner, flat, chip))
+
+        for group, names, kinds in GROUPS:
+            for kind in kinds:
+                silent = [bit for bit in bits if base_name(bit) in names and ("flat", bit, kind) not in flat["figures"]
+                          and not any((instance, bit, kind) in chip["figures"] for instance in INSTANCES)]
+                if silent:
+                    unchecked.append(f"{', '.join(silent)} {kind} {corner}: no path in the layout or in the Liberty view")
+    return rows, capacitance_rows, unchecked
+
+
+# Reset pins: one row a pin, clock, check and corner
+def compare_resets(ports, corner, flat, chip, unchecked):
+    rows = []
+    resets = [name for name, _, _, clock, _ in ports if clock == "async"]
+    for name in resets:
+        for clock in ("clk_dsp", "pclk"):
+            for delay in ("max", "min"):
+                reference = flat["resets"].get(("flat", name, clock, delay), "missing")
+                found = {instance: chip["resets"].get((instance, name, clock, delay), "missing") for instance in INSTANCES}
+                row_faults = []
+                if reference == "missing" or "missing" in found.values():
+                    row_faults.append(f"{name} to {clock} {delay} {corner}: not reported")
+                    rows.append((name, f"{delay} check to {clock}", corner, 1, None, None, None, row_faults))
+                    continue
+                if reference is None and all(value is None for value in found.values()):
+                    if delay == "max":
+                        unchecked.append(f"{name} setup or recovery to {clock} {corner}: no check in the layout or "
+                                         "in the Liberty view")
+                    else:
+                        unchecked.append(f"{name} hold or removal to {clock} {corner}: no check in the layout or in "
+                                         "the Liberty view, as the views' constraints set hold from the reset pins false")
+                    continue
+                kind = reference[0] if reference else next(value[0] for value in found.values() if value)
+                for instance, value in found.items():
+                    if (value is None) != (reference is None):
+                        where = "the layout" if value is None else "the Liberty view"
+                        row_faults.append(f"{instance} {name} {kind} to {clock} {corner}: a check only in {where}")
+                    elif value is not None and value[2] != reference[2]:
+                        row_faults.append(f"{instance} {name} to {clock} {corner}: {'/'.join(sorted(value[2]))} checks "
+                                          f"in the Liberty view, {'/'.join(sorted(reference[2]))} in the layout")
+                    elif value is not None and abs(value[1] - reference[1]) > tolerance(reference[1]):
+                        row_faults.append(f"{instance} {name} {kind} to {clock} {corner}: Liberty {value[1]:.1f} ps, "
+                                          f"flat {reference[1]:.1f} ps")
+                chip_values = [value[1] for value in found.values() if value]
+                liberty = sorted({round(value, 1) for value in chip_values})
+                flat_value = reference[1] if reference else None
+                difference = None
+                if chip_values and flat_value is not None:
+                    difference = max((value - flat_value for value in chip_values), key=abs)
+                rows.append((name, f"{kind} to {clock}", corner, 1, liberty, flat_value, difference, row_faults))
+    return rows
+
+
+# The capacitance attribute of every pin of a Liberty view. A timer that reads rise_capacitance
+# and fall_capacitance never sees it, so it is read from the text.
+def read_liberty_capacitance(path):
+    return {pin: float(value) for pin, value in
+            re.findall(r'pin\("([^"]+)"\) \{\s*direction : \w+;\s*(?:clock : true;\s*)?capacitance : ([\d.]+);',
+                       Path(path).read_text())}
+
+
+# Pin capacitance: the model's pin at the chip level against the whole port net of the layout
+def compare_capacitance(args, ports, corner, flat, chip):
+    rows = []
+    attributes = read_liberty_capacitance(Path(args.views) / f"{BLOCK}_{corner}.lib")
+    grouped = {name for _, names in CAPACITANCE_GROUPS for name in names}
+    ungrouped = [name for name, *_ in ports if name not in grouped]
+    if ungrouped:
+        rows.append(("other ports", corner, len(ungrouped), None, None, None, None, None,
+                     [f"{', '.join(ungrouped)}: in no group of the capacitance table"]))
+    for group, names in CAPACITANCE_GROUPS:
+        members = [(bit, direction) for name, direction, _, _, port_bits in ports if name in names for bit in port_bits]
+        row_faults = []
+        largest = None
+        worst = 0.0
+        for bit, direction in members:
+            layout = flat["capacitance"].get(("flat", bit))
+            if layout is None:
+                row_faults.append(f"{bit} capacitance {corner}: no net report from the layout")
+                continue
+            attribute = attributes.get(bit)
+            if attribute is None:
+                row_faults.append(f"{bit} has no capacitance in {BLOCK}_{corner}.lib")
+            elif abs(attribute - layout["total"][1]) > CAPACITANCE_TOLERANCE:
+                row_faults.append(f"{bit} capacitance {corner}: {attribute:.4f} fF in {BLOCK}_{corner}.lib, "
+                                  f"flat {layout['total'][1]:.4f} fF")
+            for instance in INSTANCES:
+                report = chip["capacitance"].get((instance, bit))
+                if report is None:
+                    row_faults.append(f"{instance} {bit} capacitance {corner}: no net report at the chip level")
+                    continue
+                # An input shows its own pin on a chip net, which the clock nets share. An output
+                # is the only pin with a capacitance on its chip net.
+                if direction == "input":
+                    pin = report["pins"].get(f"{instance}/{bit}")
+                    model = pin[1:] if pin else None
+                else:
+                    model = report["pin"]
+                if model is None:
+                    row_faults.append(f"{instance} {bit} capacitance {corner}: the model's pin is not in the report")
+                    continue
+                difference = max((chip_end - layout_end for chip_end, layout_end in zip(model, layout["total"])), key=abs)
+                if abs(difference) > CAPACITANCE_TOLERANCE:
+                    row_faults.append(f"{instance} {bit} capacitance {corner}: Liberty {model[0]:.4f}-{model[1]:.4f} fF, "
+                                      f"flat {layout['total'][0]:.4f}-{layout['total'][1]:.4f} fF")
+                if abs(difference) >= abs(worst):
+                    worst = difference
+                if largest is None or layout["total"][1] > largest[2][1]:
+                    largest = (bit, model, layout["total"], layout["wire"][1])
+        if largest is None:
+            rows.append((group, corner, len(members), None, None, None, None, None, row_faults))
+            continue
+        bit, model, total, wire = largest
+        rows.append((group, corner, len(members), bit, model[1], total[1], wire, worst, row_faults))
     return rows
 
 
@@ -314,6 +515,75 @@ def same_box(first, second, dbu):
     return all(abs(a - b) <= SHAPE_TOLERANCE * dbu for a, b in zip(first, second))
 
 
+# Orientations of the block that the integration notes allow (Integration notes, Outline, pins
+# and orientation): the rows of the orientation table whose use is not "not allowed"
+def read_orientations(path):
+    lines = Path(path).read_text().splitlines()
+    heads = [i for i, line in enumerate(lines) if line.split()[:1] == ["Orientation"]]
+    if len(heads) != 1:
+        raise SystemExit(f"check_views: no single orientation table in {path}")
+    rule = lines[heads[0] - 1]
+    if not re.fullmatch(r"=+( +=+)+", rule):
+        raise SystemExit(f"check_views: unparsed orientation table in {path}")
+    last_column = [m.start() for m in re.finditer(r"=+", rule)][-1]
+    allowed = set()
+    for line in lines[heads[0] + 2:]:
+        if re.fullmatch(r"=+( +=+)+", line):
+            break
+        fields = line.split()
+        if not fields or fields[0] not in ORIENTATIONS:
+            raise SystemExit(f"check_views: unparsed orientation line in {path}: {line.strip()}")
+        if line[last_column:].strip() != "not allowed":
+            allowed.add(fields[0])
+    if "N" not in allowed:
+        raise SystemExit(f"check_views: the orientation table in {path} does not allow N")
+    return allowed
+
+
+# Orientations that a macro's SYMMETRY allows (LEF/DEF Language Reference, MACRO, SYMMETRY): X
+# adds the mirror about the x axis (FS), Y the mirror about the y axis (FN), both together the
+# half turn (S), and R90 the quarter turns.
+def symmetry_orientations(symmetry):
+    if "R90" in symmetry:
+        return set(ORIENTATIONS) if {"X", "Y"} & symmetry else {"N", "W", "S", "E"}
+    allowed = {"N"}
+    if "X" in symmetry:
+        allowed.add("FS")
+    if "Y" in symmetry:
+        allowed.add("FN")
+    if {"X", "Y"} <= symmetry:
+        allowed.add("S")
+    return allowed
+
+
+def symmetry_text(symmetry):
+    return " ".join(sorted(symmetry)) or "none"
+
+
+# SYMMETRY of the LEF, as written and as OpenROAD read it, against the notes and the chip placement
+def compare_symmetry(args, read_flags, instances, faults):
+    allowed = read_orientations(args.notes)
+    statements = re.findall(r"^\s*SYMMETRY\s+([^;]*);", (Path(args.views) / f"{BLOCK}.lef").read_text(), re.M)
+    written = set(statements[0].split()) if statements else set()
+    read = {name for name, flag in zip(("X", "Y", "R90"), read_flags or ()) if flag == "1"}
+    lines = [f"LEF SYMMETRY {symmetry_text(written)}, read as {symmetry_text(read)}: "
+             f"{', '.join(sorted(symmetry_orientations(read)))} allowed, the notes allow {', '.join(sorted(allowed))}"]
+    if len(statements) > 1:
+        faults.append(f"the LEF has {len(statements)} SYMMETRY statements")
+    if read_flags is None:
+        faults.append("abstract.txt has no symmetry: the chip session did not read it")
+    elif written != read:
+        faults.append(f"the LEF says SYMMETRY {symmetry_text(written)}, OpenROAD read {symmetry_text(read)}")
+    if symmetry_orientations(read) != allowed:
+        faults.append(f"SYMMETRY {symmetry_text(read)} in the LEF allows {', '.join(sorted(symmetry_orientations(read)))}, "
+                      f"the integration notes allow {', '.join(sorted(allowed))}")
+    for instance, (orient, _) in sorted(instances.items()):
+        if DEF_ORIENTATION.get(orient) not in symmetry_orientations(read):
+            faults.append(f"{instance} is placed {DEF_ORIENTATION.get(orient, orient)}, which SYMMETRY "
+                          f"{symmetry_text(read)} in the LEF does not allow")
+    return lines
+
+
 # Abstract as OpenROAD read it, against the plan and the layout
 def compare_abstract(args, ports, faults):
     lines = []
@@ -323,6 +593,7 @@ def compare_abstract(args, ports, faults):
         return lines
     dbu = None
     size = None
+    symmetry = None
     lef = {}
     instances = {}
     instance_pins = {}
@@ -332,6 +603,8 @@ def compare_abstract(args, ports, faults):
             dbu = int(fields[1])
         elif fields[0] == "size":
             size = (int(fields[1]), int(fields[2]))
+        elif fields[0] == "symmetry":
+            symmetry = fields[1:4]
         elif fields[0] == "pin":
             name = fields[1].strip("{}")
             entry = lef.setdefault(name, {"direction": fields[2], "use": fields[3], "shapes": []})
@@ -425,6 +698,7 @@ def compare_abstract(args, ports, faults):
             side = facing[orient][plan_edge(bit)]
             if pin_box[side] != box[side]:
                 faults.append(f"{instance} ({orient}) has {bit} away from its {plan_edge(bit)} edge")
+    lines.extend(compare_symmetry(args, symmetry, instances, faults))
     if len(instances) == 2:
         first, second = (box for _, box in instances.values())
         if first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]:
@@ -453,6 +727,20 @@ def format_value(value):
     return "" if value is None else f"{value:.1f}"
 
 
+# Table as plain columns for the log, or as a reStructuredText table
+def table_lines(header, table, rst=False):
+    widths = [max(len(row[k]) for row in table + [header]) for k in range(len(header))]
+    if not rst:
+        return ["  ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip() for cells in [header] + table]
+    rule = " ".join("=" * width for width in widths)
+    body = [" ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip() for cells in table]
+    return [rule, " ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule] + body + [rule]
+
+
+def signed(value, digits):
+    return "" if value is None else f"{value:+.{digits}f}".replace(f"-0.{'0' * digits}", f"+0.{'0' * digits}")
+
+
 def compare(args):
     faults = []
     views = Path(args.views)
@@ -462,30 +750,33 @@ def compare(args):
     ports = read_interface(args.interface)
     compare_netlist(views, ports, faults)
     abstract = compare_abstract(args, ports, faults)
-    rows = compare_timing(args, ports, faults)
+    rows, capacitance_rows, unchecked = compare_timing(args, ports, faults)
+    unchecked.extend(NOT_COMPARED)
 
     header = ("Group", "Figure", "Corner", "Ports", "Liberty (ps)", "Flat (ps)", "Difference (ps)", "Result")
     table = []
     for group, kind, corner, count, liberty, flat, difference, row_faults in rows:
         table.append((group, kind, corner, "" if count is None else str(count), " / ".join(f"{value:.1f}" for value in liberty or []),
-                      format_value(flat), "" if difference is None else f"{difference:+.1f}".replace("-0.0", "+0.0"),
-                      "FAIL" if row_faults else "PASS"))
+                      format_value(flat), signed(difference, 1), "FAIL" if row_faults else "PASS"))
         faults.extend(row_faults)
-    widths = [max(len(row[k]) for row in table + [header]) for k in range(len(header))]
 
-    def line(cells):
-        return "  ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip()
+    capacitance_header = ("Group", "Corner", "Pins", "Largest pin", "Liberty (fF)", "Flat (fF)", "Of which wire (fF)",
+                          "Worst difference (fF)", "Result")
+    capacitance_table = []
+    for group, corner, count, bit, liberty, flat, wire, difference, row_faults in capacitance_rows:
+        capacitance_table.append((group, corner, str(count), bit or "", "" if liberty is None else f"{liberty:.4f}",
+                                  "" if flat is None else f"{flat:.4f}", "" if wire is None else f"{wire:.4f}",
+                                  signed(difference, 4), "FAIL" if row_faults else "PASS"))
+        faults.extend(row_faults)
 
-    print(line(header))
-    for row in table:
-        print(line(row))
-    for text in abstract:
+    for text in table_lines(header, table) + [""] + table_lines(capacitance_header, capacitance_table) + [""] + abstract:
         print(text)
+    for text in unchecked:
+        print(f"UNCHECKED {text}")
     for fault in faults:
         print(f"FAIL {fault}")
-    print(f"views check: {'FAIL' if faults else 'PASS'}, {len(faults)} faults")
+    print(f"views check: {'FAIL' if faults else 'PASS'}, {len(faults)} faults, {len(unchecked)} items unchecked")
 
-    rule = " ".join("=" * width for width in widths)
     with open(args.rst, "w") as report:
         report.write(f".. Written by {SCRIPT} (make views-check)\n\n")
         report.write("Hand-off views against the routed layout\n")
@@ -496,17 +787,21 @@ def compare(args):
                      "and clock-to-output runs from the clock pin to the output with 4 fF on it. The Liberty figures "
                      "are timed at the chip level on two instances of the block, with the specification's 5% OCV "
                      "set at the chip. The flat figures are timed on the routed block with the views' own "
-                     "constraints and no clock uncertainty. Insertion delay is the nominal clock arrival at the "
+                     "constraints and no clock uncertainty. The reset pins are timed against each clock in turn, "
+                     "and on the flat side without the views' max-delay bound on them, since the model's arcs "
+                     "describe the plain setup relation. Insertion delay is the nominal clock arrival at the "
                      "block's registers and SRAMs, with no derate. A figure fails when it differs by more than "
                      "5 ps or 5%, whichever is larger, and so does a group in which one port bit does.\n\n")
-        report.write(rule + "\n" + " ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip() + "\n")
-        report.write(rule + "\n")
-        for row in table:
-            report.write(" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")
-        report.write(rule + "\n\n")
+        report.write("\n".join(table_lines(header, table, rst=True)) + "\n\n")
+        report.write("The Liberty capacitance of each pin is read at the chip level, where the nets have no wire. "
+                     "The flat figure is the whole port net of the routed block: the pins of the cells on it and "
+                     "its wire from the SPEF. Both ends of the range (rise and fall, low and high) are compared, and "
+                     f"a pin fails beyond {CAPACITANCE_TOLERANCE} fF. Each row shows the group's largest pin and "
+                     "the worst difference over all its pins.\n\n")
+        report.write("\n".join(table_lines(capacitance_header, capacitance_table, rst=True)) + "\n\n")
         for text in abstract:
             report.write(f"- {text}\n")
-        report.write("\n")
+        report.write("\nNot compared:\n\n" + "".join(f"- {text}\n" for text in unchecked) + "\n")
         if faults:
             report.write("Faults:\n\n" + "".join(f"- {fault}\n" for fault in faults))
         else:
@@ -522,6 +817,7 @@ def main():
     netlist.add_argument("--out", required=True)
     check = commands.add_parser("compare", help="compare the views with the layout")
     check.add_argument("--interface", required=True)
+    check.add_argument("--notes", required=True)
     check.add_argument("--views", required=True)
     check.add_argument("--work", required=True)
     check.add_argument("--layout", required=True)

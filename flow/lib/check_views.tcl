@@ -19,6 +19,12 @@ close $port_list
 if {![llength $ports]} {
     error "no ports in $check_dir/ports.txt"
 }
+set reset_ports {}
+foreach port $ports {
+    if {[lindex $port 2] eq "async"} {
+        lappend reset_ports [lindex $port 0]
+    }
+}
 
 # One corner a session, so that the fast view cannot take the slow corner's delays
 set corners [list $corner]
@@ -52,6 +58,7 @@ if {$side eq "chip"} {
     set abstract [open $check_dir/abstract.txt w]
     puts $abstract "dbu $dbu"
     puts $abstract "size [$master getWidth] [$master getHeight]"
+    puts $abstract "symmetry [$master getSymmetryX] [$master getSymmetryY] [$master getSymmetryR90]"
     foreach term [$master getMTerms] {
         foreach pin [$term getMPins] {
             foreach box [$pin getGeometry] {
@@ -94,6 +101,24 @@ if {$side eq "chip"} {
     # itself, so it is taken off here too.
     set_clock_uncertainty 0 [all_clocks]
     set instances {flat {}}
+}
+
+# Port capacitance
+# The chip nets carry no wire, so they show the model's pin. The flat side shows the whole port
+# net, the pins of the cells on it and its wire from the SPEF. Both clocks are one net for the
+# two instances at the chip level. They are read before the outputs get their 4 fF loads.
+set capacitance ""
+foreach {instance prefix} $instances {
+    foreach port $ports {
+        lassign $port name direction clock
+        if {$clock eq "clock"} {
+            set net [get_nets -of_objects [get_ports $name]]
+        } else {
+            set net [get_nets -of_objects [get_ports $prefix$name]]
+        }
+        with_output_to_variable text [list report_net -digits 5 $net]
+        append capacitance "capacitance $instance $name $direction\n$text\n"
+    }
 }
 
 # Zero delays at the timed ports and the 4 fF load of the boundary constraints
@@ -149,6 +174,39 @@ foreach {instance prefix} $instances {
         }
     }
 }
+
+# Reset ports
+# The reset pins are sampled by plain synchronizer flops, so the model gives them setup arcs to
+# each clock that samples them. Each pin is timed against one capture clock at a time. The flat
+# side drops the views' max-delay bound on them, which ignores clock latency, to read the plain
+# setup relation that the arcs describe. Every endpoint is listed, so that a recovery check
+# behind a setup check is seen too.
+if {$side eq "flat"} {
+    unset_path_exceptions -setup -from [get_ports $reset_ports]
+}
+foreach {instance prefix} $instances {
+    foreach name $reset_ports {
+        set object [get_ports $prefix$name]
+        if {$side eq "flat"} {
+            foreach clock {clk_dsp pclk} {
+                unset_input_delay -clock $clock $object
+            }
+        }
+        foreach clock {clk_dsp pclk} {
+            set_input_delay 0 -clock $clock $object
+            foreach delay {max min} {
+                set query [list report_checks -from $object -to [get_clocks $clock] -path_delay $delay \
+                    -format full -digits 3 -group_path_count 100 -endpoint_path_count 10]
+                with_output_to_variable text $query
+                puts $report "query $instance $name reset $clock $delay"
+                puts $report $text
+            }
+            unset_input_delay -clock $clock $object
+        }
+    }
+}
+
+puts -nonewline $report $capacitance
 
 # Clock insertion delay
 # The models give the nominal delay from the clock pin to the registers, so the flat figure is

@@ -54,19 +54,40 @@ Addresses are byte addresses on ``apb_paddr``. Every register is 32 bits,
 reserved bits read 0 and ignore writes, and ``apb_paddr[1:0]`` must be 0.
 Carrier c (0 to 3) has its registers at 0x100 + 0x20 * c.
 
-========== ================= ======= ========= ==========================================
- Address    Register          Side    Reset     Fields
-========== ================= ======= ========= ==========================================
- 0x000      ID                pclk    0x0DDC0104 RO: 31:8 block code 0x0DDC01, 7:0 carriers
- 0x004      BRIDGE_STATUS     pclk    0x1       RO: 0 DSP_IN_RESET
- 0x010      LINK_CTRL         dsp     0x0       RW: 0 RESYNC
- +0x00      CTRL              dsp     0x0       RW: 0 ENABLE
- +0x04      DECIM             dsp     0x0       RW: 1:0 (0: 8, 1: 16, 2: 32)
- +0x08      NCO_FREQ          dsp     0x0       RW: 31:0 phase step per sample
- +0x0C      RELEASE_OFFSET    dsp     0x10      RW: 14:0 cycles, at least 4, held
- +0x10      SLOT_PERIOD       dsp     0x1000    RW: 14:0 cycles, at least 1,024
- +0x14      STATUS            dsp     0x0       W1C: 0 OVERFLOW, 1 LATE, 2 MISSED
-========== ================= ======= ========= ==========================================
+========== ================= ======= =========== ========================================
+ Address    Register          Side    Reset       Fields
+========== ================= ======= =========== ========================================
+ 0x000      ID                pclk    see below   RO: 31:16 block code 0x0DDC, 15:8
+                                                  REVISION, 7:0 carriers
+ 0x004      BRIDGE_STATUS     pclk    0x1         RO: 0 DSP_IN_RESET
+ 0x010      LINK_CTRL         dsp     0x0         RW: 0 RESYNC
+ +0x00      CTRL              dsp     0x0         RW: 0 ENABLE
+ +0x04      DECIM             dsp     0x0         RW: 1:0 (0: 8, 1: 16, 2: 32)
+ +0x08      NCO_FREQ          dsp     0x0         RW: 31:0 phase step per sample
+ +0x0C      RELEASE_OFFSET    dsp     0x10        RW: 14:0 cycles, at least 4, held
+ +0x10      SLOT_PERIOD       dsp     0x1000      RW: 14:0 cycles, at least 1,024
+ +0x14      STATUS            dsp     0x0         W1C: 0 OVERFLOW, 1 LATE, 2 MISSED,
+                                                  3 SATURATED (from release 1.1)
+========== ================= ======= =========== ========================================
+
+ID reads 0x0DDC0104 in release 1.0 and 0x0DDC0204 from release 1.1. Bits
+31:16 are the block code 0x0DDC, bits 15:8 the REVISION (1 for release 1.0,
+2 for release 1.1) and bits 7:0 the number of carriers, 4. Software tells a
+1.1 block from a 1.0 one by REVISION, and the older reading of bits 31:8 as
+the block code 0x0DDC01 holds for release 1.0 only.
+
+SATURATED (STATUS bit 3, from release 1.1) is set when the output rounding of
+the carrier (see the plan, Rounding and saturation) clips I or Q of a sample
+that the carrier's slot buffer takes: the rounded value lies outside -32,768
+to 32,767, and the sample is written out as -32,768 or 32,767. A rounded
+value of exactly -32,768 or 32,767 is not clipped and does not set the bit.
+The slot buffer takes every output sample from the first strobe after an
+enable while the carrier stays enabled, including a sample lost to OVERFLOW.
+Samples that are discarded, before that first strobe, while the carrier is
+disabled or during the clear after an enable, never set it. The bit is set 2
+clk_dsp cycles after the sample reaches the slot buffer, is sticky, is cleared
+by writing 1 to bit 3, and is 0 after a clk_dsp reset. In release 1.0 bit 3
+reads 0 and ignores writes.
 
 DSP_IN_RESET is the clk_dsp reset pin as seen live through its 2-stage
 synchronizer on pclk. It reads 0 within 2 pclk cycles after ``dsp_rst_n``
@@ -130,6 +151,11 @@ other. They can meet the hardware in these places, with these outcomes:
 ===================================== =============================================
  STATUS write of 1 in the cycle a      The bit stays set.
  status event sets the same bit
+ STATUS write of 1 to bit 3 in the     The bit stays set (from release 1.1).
+ cycle a clipped sample sets it
+ STATUS write of 1 to bit 3 in the     The bit is cleared; the discarded sample
+ cycle a discarded clipped sample      sets nothing (from release 1.1).
+ would have set it
  CTRL write of 0 while a released      The slot is sent to its TLAST beat. The
  slot is being sent                    front end stops at once.
  CTRL write of 1 while the previous    The front end clears and restarts. The read
@@ -143,8 +169,8 @@ other. They can meet the hardware in these places, with these outcomes:
  a SLOT_PERIOD write                   waits for the next strobe.
  Strobe and release point together     See the plan, Release points: a point up to
                                        s + 2 still happens.
- clk_dsp reset during a bridged access The access ends with PSLVERR and no effect,
-                                       or, if it was performed before the reset,
+ clk_dsp reset during a bridged        The access ends with PSLVERR and no effect,
+ access                                or, if it was performed before the reset,
                                        with its normal response. If it reaches
                                        clk_dsp after the reset has ended, it is
                                        performed normally. It never acts twice.

@@ -298,7 +298,8 @@ high with TDATA, TDEST, TUSER and TLAST unchanged until TREADY is high.
 Status counts
 -------------
 
-Three cases set sticky STATUS bits of the carrier.
+Three cases set sticky STATUS bits of the carrier in release 1.0, and four
+from release 1.1.
 
 - LATE: a release point comes while a read of the previous slot is still to
   be issued (in r or later). The release is deferred to the cycle after the
@@ -314,6 +315,9 @@ Three cases set sticky STATUS bits of the carrier.
   phase at the release.
 - MISSED: a strobe cancels the first release point of the previous sequence
   before it happened. A deferred first point counts as having happened.
+- SATURATED (from release 1.1): sat16 clips I or Q of a sample that the slot
+  buffer takes. Discarded samples do not count. The ports and registers
+  document gives the exact rule.
 
 If an event sets a bit in the same cycle as a write of 1 clears it, the bit
 stays set.

@@ -13,6 +13,8 @@ POWER_TIMEOUT ?= 7200
 POWER_SDC ?= constraints/ddc_func.sdc
 
 CHECK_PYTHON ?= python3
+POWER_BENCH ?= tb/ddc_tb.sv
+SCAN_SPREAD ?= 1
 
 # Tool variables that these checks need
 dft_need = $(foreach name,$(1),$(if $(strip $($(name))),,$(error $(name) is not set; tools/tools.mk must define it)))
@@ -32,7 +34,7 @@ scan-shift: $(FINAL_NETLIST)
 	$(CHECK_PYTHON) signoff/scan_shift.py prepare --netlist $(FINAL_NETLIST) --out $(DFT_DIR)/scan_shift
 	$(call dft_sim,scan_shift_bench,$(DFT_DIR)/scan_shift/files.f,$(DFT_DIR)/scan_shift/sim.log)
 	$(CHECK_PYTHON) signoff/scan_shift.py check --out $(DFT_DIR)/scan_shift \
-		--log $(DFT_DIR)/scan_shift/sim.log $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS))
+		--log $(DFT_DIR)/scan_shift/sim.log $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)) --spread $(SCAN_SPREAD)
 
 # The same on a copy with one flop bypassed, which must fail
 scan-shift-bad: $(FINAL_NETLIST)
@@ -41,7 +43,7 @@ scan-shift-bad: $(FINAL_NETLIST)
 		--case tests/cases/scan_chain_skip.txt
 	$(call dft_sim,scan_shift_bench,$(DFT_DIR)/scan_shift_bad/files.f,$(DFT_DIR)/scan_shift_bad/sim.log)
 	$(call dft_expect_failure,$(CHECK_PYTHON) signoff/scan_shift.py check --out $(DFT_DIR)/scan_shift_bad \
-		--log $(DFT_DIR)/scan_shift_bad/sim.log $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)),$(DFT_DIR)/scan_shift_bad/check.log,^scan_shift: clk_dsp chains hold)
+		--log $(DFT_DIR)/scan_shift_bad/sim.log $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)) --spread $(SCAN_SPREAD),$(DFT_DIR)/scan_shift_bad/check.log,^scan_shift: clk_dsp chains hold)
 
 # Control outputs known after reset, from an unknown start
 reset-x: $(FINAL_NETLIST)
@@ -69,8 +71,8 @@ vt-mix: $(FINAL_DEF)
 POWER_DIR := $(DFT_DIR)/power
 power_runs := workload idle partial
 
-$(POWER_DIR)/files.f: $(FINAL_NETLIST) $(wildcard signoff/*.py) tb/cells/fakeram_256x64.v
-	$(CHECK_PYTHON) signoff/power_ratio.py prepare --netlist $(FINAL_NETLIST) --out $(POWER_DIR)
+$(POWER_DIR)/files.f: $(FINAL_NETLIST) $(wildcard signoff/*.py) tb/cells/fakeram_256x64.v $(POWER_BENCH)
+	$(CHECK_PYTHON) signoff/power_ratio.py prepare --netlist $(FINAL_NETLIST) --bench $(POWER_BENCH) --out $(POWER_DIR)
 
 $(POWER_DIR)/%.saif: $(POWER_DIR)/files.f $(wildcard tb/*.sv tb/*.svh)
 	$(dft_sim_tools)

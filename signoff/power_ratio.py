@@ -24,7 +24,7 @@ def bench_folder():
 def prepare(args):
     netlist = gatesim.Netlist(args.netlist)
     files, _outputs = gatesim.prepare(netlist, args.out)
-    bench = os.path.join(bench_folder(), "ddc_tb.sv")
+    bench = args.bench or os.path.join(bench_folder(), "ddc_tb.sv")
     if not os.path.isfile(bench):
         fail(f"no testbench {bench}")
     with open(os.path.join(args.out, "files.f"), "w") as out:
@@ -125,6 +125,7 @@ def main():
     parser.add_argument("--out", required=True, help="folder of the runs")
     parser.add_argument("--results", help="file for the figures")
     parser.add_argument("--spef", help="parasitics that the reports used, for the record")
+    parser.add_argument("--bench", help="testbench, tb/ddc_tb.sv unless given")
     args = parser.parse_args()
     if args.step == "prepare":
         if not args.netlist:

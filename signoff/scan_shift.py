@@ -207,6 +207,8 @@ def check(args):
             status = "fail"
         if clock == "pclk":
             allowed = {expected["pclk"]}
+        elif args.spread > 1 and report:
+            allowed = {report[chain][1]}
         else:
             allowed = {expected["clk_dsp"] // DSP_CHAINS, -(-expected["clk_dsp"] // DSP_CHAINS)}
         if length not in allowed:
@@ -219,12 +221,12 @@ def check(args):
             status = "fail"
         rows.append((chain, clock, length, "yes" if inverted else "no", status))
 
-    # Lengths must cover every scan flop, clk_dsp chains within one flop of each other
+    # Lengths must cover every scan flop, clk_dsp chains within the spread of each other
     dsp_lengths = [lengths[c] for c in range(DSP_CHAINS) if c in lengths]
     if len(dsp_lengths) == DSP_CHAINS:
         if sum(dsp_lengths) != expected["clk_dsp"]:
             failures.append(f"clk_dsp chains hold {sum(dsp_lengths)} flops of {expected['clk_dsp']}")
-        if max(dsp_lengths) - min(dsp_lengths) > 1:
+        if max(dsp_lengths) - min(dsp_lengths) > args.spread:
             failures.append(f"clk_dsp chains range from {min(dsp_lengths)} to {max(dsp_lengths)} flops")
     if CHAINS - 1 in lengths and lengths[CHAINS - 1] != expected["pclk"]:
         failures.append(f"pclk chain holds {lengths[CHAINS - 1]} flops of {expected['pclk']}")
@@ -245,6 +247,9 @@ def main():
     parser.add_argument("--netlist", help="netlist to simulate")
     parser.add_argument("--out", required=True, help="folder for the generated files")
     parser.add_argument("--chains", help="chain report of the stitch, checked when given")
+    parser.add_argument("--spread", type=int, default=1,
+                        help="largest difference in length between clk_dsp chains; above 1 the chain report"
+                             " gives each chain's length")
     parser.add_argument("--case", help="test case that damages a copy of the netlist")
     parser.add_argument("--log", help="simulation log")
     parser.add_argument("--seed", type=int, default=1)

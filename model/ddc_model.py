@@ -130,17 +130,22 @@ class Carrier:
         self.cic = [Cic(rate), Cic(rate)]
         self.hb1 = [Halfband(HB1_TAPS), Halfband(HB1_TAPS)]
         self.hb2 = [Halfband(HB2_TAPS), Halfband(HB2_TAPS)]
+        self.clipped = False
 
     def set_freq(self, freq):
         """New phase step, used from the next step on."""
         self.freq = freq & 0xFFFFFFFF
 
     def step(self, i, q):
-        """Take one link sample; give (I, Q) when an output is formed."""
+        """Take one link sample; give (I, Q) when an output is formed.
+
+        self.clipped then tells whether sat16 clipped I or Q of that sample.
+        """
         mixed = mix(signed(i, 12), signed(q, 12), self.phase)
         self.phase = (self.phase + self.freq) & 0xFFFFFFFF
 
         result = []
+        clipped = False
         for part in range(2):
             v = self.cic[part].step(mixed[part])
             if v is None:
@@ -152,9 +157,12 @@ class Carrier:
             a2 = self.hb2[part].step(y1)
             if a2 is None:
                 continue
-            result.append(saturate(round_half_even(a2, 19), 16))
+            rounded = round_half_even(a2, 19)
+            result.append(saturate(rounded, 16))
+            clipped |= result[-1] != rounded
         if not result:
             return None
+        self.clipped = clipped
         return tuple(result)
 
 
@@ -173,7 +181,9 @@ class SlotBuffer:
 
     Events are fed in the order in which they reach the buffer. A release
     turns the written bank into a slot, kept in self.slots as a list of
-    64-bit beat words; an empty bank gives no slot.
+    64-bit beat words; an empty bank gives no slot. Every sample fed here is
+    one that the buffer takes, so a clipped one sets the sticky SATURATED
+    bit, even when a full bank drops it.
     """
 
     def __init__(self):
@@ -181,8 +191,10 @@ class SlotBuffer:
         self.bank = []
         self.pending = None
         self.dropped = 0
+        self.saturated = False
 
-    def sample(self, sample):
+    def sample(self, sample, clipped=False):
+        self.saturated |= clipped
         if len(self.bank) == BANK_WORDS:
             self.dropped += 1
             return

@@ -44,11 +44,15 @@ $(error RELEASE=1 compares with the committed record, so it cannot be given with
 endif
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
+# The two sign-offs run one after the other, and the own checks beside them, since those are
+# mostly single-threaded simulations.
 signoff: eco views eco-views
+	$(MAKE) -j6 signoff-runs own-checks eco-own-checks
+
+signoff-runs:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ddc
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ddc_eco
-	$(MAKE) -j6 own-checks eco-own-checks
 
 own-checks: scan-shift reset-x vt-mix power-ratio scan-shift-bad reset-x-bad views-check-bad scan-chains-bad
 
-.PHONY: all ci model-check ci-signoff ci-signoff-eco ci-early signoff own-checks
+.PHONY: all ci model-check ci-signoff ci-signoff-eco ci-early signoff signoff-runs own-checks

@@ -250,3 +250,42 @@ changed where the case held.
 
 The new checks of the last three rows were seen to fail on the RTL from before
 the change.
+
+Release 1.1
+===========
+
+Release 1.1 adds STATUS.SATURATED and the ID revision by a functional ECO on the
+release 1.0 layout. The new function was not put to a review of its own. The
+cases below are the ones its specification names, and each has a planted fault
+in the release 1.1 sign-off configuration that the ``saturation`` run must
+catch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SATURATED follows only one of I and Q.
+     - serious
+     - The clip flag is the OR of both components' clips.
+     - ``saturation`` clips I alone and Q alone of one carrier.
+       ``fault_saturated_i_only`` fails it.
+   * - Discarded samples set SATURATED, so a carrier left waiting for its
+       strobe reports clips that never reached the output.
+     - serious
+     - The event is the slot buffer's own sample-taken condition ANDed with
+       the clip flag.
+     - ``saturation`` clips a carrier before its first strobe and after a
+       disable. ``fault_saturated_discarded`` fails it.
+   * - A W1C write in the cycle of a clip loses the event.
+     - serious
+     - The event is ORed in after the clear, as for the other bits.
+     - ``saturation`` clears one cycle before, in and after the clip's
+       cycle. ``fault_saturated_clear_wins`` fails it.
+
+The bench does not yet hit a clip that is lost to OVERFLOW, a half-even tie at
+32,767.5, a clip inside the 4-cycle clear after an enable, or the exact cycle
+boundary of a disable. They are listed as open in the README.

@@ -43,8 +43,14 @@ ECO_LIBERTY = $(addprefix $(ECO_LIB_DIR)/,asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.
 ECO_RELEASED_DIR = $(BUILD)/flow/$(FLOW_BLOCK)
 ECO_RELEASED = $(ECO_RELEASED_DIR)/7_eco
 
+# The netlist is remade by the synthesis stamp in a make of its own, so it is always checked.
+# That make has the ECO's synthesis folder as its own and keeps the synthesis rule.
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
+$(ECO_NETLIST): eco-synth ;
+endif
+
 $(ECO_BUILD)/patch.md5: $(ECO_NETLIST) $(ECO_RELEASED).v $(ECO_RELEASED).def eco/changed_registers.txt \
-        eco/make_patch.py FORCE | eco-synth
+        eco/make_patch.py FORCE
 	$(call stamp,$(PYTHON_EXE))
 
 $(ECO_PATCH): $(ECO_BUILD)/patch.md5

@@ -7,7 +7,53 @@ each RFIC link. Both instances use the same GDS and views, and nothing in them d
 on the instance. This note says what the chip integrator needs beyond the ports and
 registers (Riverview DDC: ports and registers) and the plan (Riverview DDC: the plan).
 Every figure here names the run that gave it. The runs are listed in ``runs/runs.csv``
-with their commits, and the release run is run 010.
+with their commits. The release runs are run 010 (release 1.0) and run 012 (release
+1.1).
+
+What changed in release 1.1
+===========================
+
+Release 1.1 adds a sticky SATURATED bit to each carrier's STATUS register and a
+REVISION field to ID (Riverview DDC: ports and registers, Register map). It was made as
+a functional ECO on the routed release 1.0 layout, so the integrator sees the same
+block with a few more cells:
+
+- Ports, pin shapes, pin order, outline, supply straps and orientations are unchanged,
+  and no released cell moved. The LEF is the same abstract, now with SYMMETRY Y.
+- The layout has 139 more cells and 8 fewer (57,459 placed), all named in the release
+  1.1 sign-off configuration. Twelve of them are scan flops on existing leaves of the
+  clock tree, and no clock buffer was added. 348 nets were routed again, the GDS,
+  netlist and SPEF are new, and the timing models were written again from them.
+- The scan chains changed length. The new flops went into the chain that runs nearest
+  them, so chains 1, 2 and 3 are longer, and the clk_dsp chains now differ by up to 7 flops
+  (table below). Patterns must be generated from the release 1.1 scan DEF and table.
+- Port timing is unchanged within 0.5 ps at SS and FF, the mean clk_dsp insertion is
+  still 206, 154 and 126 ps at SS, TT and FF, and the views check passes on the
+  release 1.1 views as on release 1.0's (run 012). Inside the block, setup slack is
+  +30.5 ps at SS as before and hold slack +9.1 ps at FF (+9.7 ps in release 1.0).
+- Idle and partial-load power are 9.2% and 21.3% of full load (9.1% and 21.2% in
+  release 1.0), at TT on the ECO layout's parasitics (``make eco-power-ratio``, run
+  012). The power table below is release 1.0's; the ECO changes each figure by
+  less than 0.1 mW.
+- ID reads 0x0DDC0204, so software can tell the releases apart by REVISION (bits
+  15:8, 1 in release 1.0 and 2 in release 1.1).
+
+``make eco-views`` writes the release 1.1 hand-off set to ``build/eco/views`` and reads
+it back in the same way as release 1.0's, and ``make views`` still writes release 1.0's
+to ``build/views``. The scan chains of release 1.1:
+
+======= ========= ======== =================== ===========
+ Chain   Clock     Length   scan_out polarity   Inverters
+======= ========= ======== =================== ===========
+ 0       clk_dsp   1633     inverted            10
+ 1       clk_dsp   1637     inverted            2
+ 2       clk_dsp   1634     same                34
+ 3       clk_dsp   1640     same                14
+ 4       clk_dsp   1633     inverted            12
+ 5       clk_dsp   1633     inverted            30
+ 6       clk_dsp   1634     same                24
+ 7       pclk      88       same                0
+======= ========= ======== =================== ===========
 
 Views
 =====

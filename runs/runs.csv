@@ -9,4 +9,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 008,2026-12-25,b2cd7ff,7_eco,25.9,0.0,10.4,0,0,9231.7,57328,RTL of the second review (offset and period pair, period floor, discard until strobe) on the frozen outline: SIGNOFF PASS with setup +30.5 ps (SS) and hold +9.7 ps (FF)
 009,2026-12-25,2cfc38b,7_eco,25.9,0.0,10.4,0,0,9231.7,57328,recording run from a fresh clone with an empty build folder: SIGNOFF PASS with --record; the layout is byte-identical to run 008's and every recorded figure equal; die-area goal met; 14 of 14 planted faults caught
 010,2026-12-25,37e1796,7_eco,25.9,0.0,10.4,0,0,9231.7,57328,release 1.0 from a fresh clone with an empty build folder: SIGNOFF PASS with --release (record 17 of 17); views check 36 of 36 figures within 0.5 ps; own checks and their damaged twins as they must be
-011,2026-12-26,ccc3380,8_eco,25.9,0.0,10.4,0,0,9245.8,57459,release 1.1 ECO recorded with signoff run signoff/ddc_eco.toml --record in the working build: SIGNOFF PASS (30 passed); cells_added 139 removed 8 resized 0 moved 0 nets_rerouted 348; setup +30.5 ps (SS) hold +9.1 ps (FF); 3 of 3 planted faults caught
+011,2026-12-26,333fafc,8_eco,25.9,0.0,10.4,0,0,9245.8,57459,release 1.1 ECO recorded with signoff run signoff/ddc_eco.toml --record in the working build: SIGNOFF PASS (30 passed); cells_added 139 removed 8 resized 0 moved 0 nets_rerouted 348; setup +30.5 ps (SS) hold +9.1 ps (FF); 3 of 3 planted faults caught
+012,2026-12-26,2e08e34,8_eco,25.9,0.0,10.4,0,0,9245.8,57459,release 1.1 from a fresh clone with an empty build folder (make signoff RELEASE=1): SIGNOFF PASS with --release on ddc (30 passed) and ddc_eco (31 passed; record 17 of 17; frozen and goals: 139 cells added 0 moved); own checks on both layouts and their damaged twins as they must be; 79 minutes

@@ -151,7 +151,8 @@ What failed or went unchecked
 
 - The net reuse is a heuristic: random patterns and the structural support choose the
   nets, and only the equivalence proof of the whole netlist shows the patch right. The
-  first patch passed the patch's own pattern check and failed that proof.
+  first patch's reused nets all agreed with the new netlist on its random patterns, and
+  it still failed that proof.
 - The saturation run does not reach a clip lost to OVERFLOW, a half-even tie at
   32,767.5, a clip inside the clear after an enable, or the exact cycle of a disable.
 - The new flops joined the chain nearest them, so the clk_dsp chains now differ by up

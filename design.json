@@ -68,7 +68,8 @@
       "+test=slot_limits",
       "+test=enable",
       "+test=registers",
-      "+test=resets"
+      "+test=resets",
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",

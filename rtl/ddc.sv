@@ -58,6 +58,7 @@ module ddc #(
   logic [NUM_CARRIERS-1:0]    evt_overflow;
   logic [NUM_CARRIERS-1:0]    evt_late;
   logic [NUM_CARRIERS-1:0]    evt_missed;
+  logic [NUM_CARRIERS-1:0]    evt_saturated;
 
   // Slot heads
   logic [NUM_CARRIERS-1:0]    head_valid;
@@ -140,7 +141,8 @@ module ddc #(
       .head_last      (head_last[k]),
       .evt_overflow   (evt_overflow[k]),
       .evt_late       (evt_late[k]),
-      .evt_missed     (evt_missed[k])
+      .evt_missed     (evt_missed[k]),
+      .evt_saturated  (evt_saturated[k])
     );
   end
 
@@ -253,7 +255,8 @@ module ddc #(
     .cfg_resync         (cfg_resync),
     .evt_overflow       (evt_overflow),
     .evt_late           (evt_late),
-    .evt_missed         (evt_missed)
+    .evt_missed         (evt_missed),
+    .evt_saturated      (evt_saturated)
   );
 
   // The chains are stitched into the netlist, so the RTL only ties the pins.

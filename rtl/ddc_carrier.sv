@@ -24,7 +24,8 @@ module ddc_carrier (
   output logic        head_last,
   output logic        evt_overflow,
   output logic        evt_late,
-  output logic        evt_missed
+  output logic        evt_missed,
+  output logic        evt_saturated
 );
 
   // HB1 and HB2 coefficients other than the centre, outermost pair first.
@@ -70,6 +71,7 @@ module ddc_carrier (
   logic signed [15:0] result_i;
   logic signed [15:0] result_q;
   logic               result_valid;
+  logic               result_saturated;
 
   // Enable edge and clear
   assign start = enable & ~enable_q;
@@ -206,7 +208,8 @@ module ddc_carrier (
     .in_valid  (hb2_valid),
     .out_i     (result_i),
     .out_q     (result_q),
-    .out_valid (result_valid)
+    .out_valid (result_valid),
+    .out_saturated (result_saturated)
   );
 
   // Buffer and release
@@ -219,6 +222,7 @@ module ddc_carrier (
     .sample_valid   (result_valid),
     .sample_i       (result_i),
     .sample_q       (result_q),
+    .sample_saturated (result_saturated),
     .release_offset (release_offset),
     .slot_period    (slot_period),
     .strobe         (strobe),
@@ -229,7 +233,8 @@ module ddc_carrier (
     .head_last      (head_last),
     .evt_overflow   (evt_overflow),
     .evt_late       (evt_late),
-    .evt_missed     (evt_missed)
+    .evt_missed     (evt_missed),
+    .evt_saturated  (evt_saturated)
   );
 
 endmodule

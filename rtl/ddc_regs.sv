@@ -2,7 +2,8 @@
 // NCO_FREQ, RELEASE_OFFSET, SLOT_PERIOD and STATUS registers of each carrier.
 // The bridge presents one access as a single-cycle strobe, and the file answers
 // in that cycle with read data and an error bit. A refused access changes
-// nothing. STATUS bits are set by events and cleared by writing 1.
+// nothing. STATUS bits are set by events and cleared by writing 1. Bit 3,
+// SATURATED, is from release 1.1.
 module ddc_regs #(
   parameter int NUM_CARRIERS = 4
 ) (
@@ -25,7 +26,8 @@ module ddc_regs #(
 
   input  logic [NUM_CARRIERS-1:0]    evt_overflow,
   input  logic [NUM_CARRIERS-1:0]    evt_late,
-  input  logic [NUM_CARRIERS-1:0]    evt_missed
+  input  logic [NUM_CARRIERS-1:0]    evt_missed,
+  input  logic [NUM_CARRIERS-1:0]    evt_saturated
 );
 
   localparam logic [11:0] LINK_CTRL_ADDRESS = 12'h010;
@@ -59,7 +61,7 @@ module ddc_regs #(
   logic [14:0]             held_offset [NUM_CARRIERS];
   logic [14:0]             release_offset [NUM_CARRIERS];
   logic [14:0]             slot_period [NUM_CARRIERS];
-  logic [2:0]              status [NUM_CARRIERS];
+  logic [3:0]              status [NUM_CARRIERS];
 
   // Address decode
   assign carrier = address[7:5];
@@ -105,8 +107,8 @@ module ddc_regs #(
   // Carrier registers
   for (genvar c = 0; c < NUM_CARRIERS; c++) begin : g_carrier
     logic selected;
-    logic [2:0] events;
-    logic [2:0] clear;
+    logic [3:0] events;
+    logic [3:0] clear;
 
     assign selected = write_enable & carrier_hit & (32'(carrier) == c);
 
@@ -137,12 +139,12 @@ module ddc_regs #(
     end
 
     // STATUS, an event wins over a clear in the same cycle
-    assign events = {evt_missed[c], evt_late[c], evt_overflow[c]};
-    assign clear = (selected & (index == STATUS)) ? write_data[2:0] : 3'b000;
+    assign events = {evt_saturated[c], evt_missed[c], evt_late[c], evt_overflow[c]};
+    assign clear = (selected & (index == STATUS)) ? write_data[3:0] : 4'b0000;
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        status[c] <= 3'b000;
+        status[c] <= 4'b0000;
       end else begin
         status[c] <= (status[c] & ~clear) | events;
       end
@@ -169,7 +171,7 @@ module ddc_regs #(
           NCO_FREQ:       read_value = nco_freq[c];
           RELEASE_OFFSET: read_value = {17'b0, held_offset[c]};
           SLOT_PERIOD:    read_value = {17'b0, slot_period[c]};
-          STATUS:         read_value = {29'b0, status[c]};
+          STATUS:         read_value = {28'b0, status[c]};
           default:        read_value = '0;
         endcase
       end

@@ -1,4 +1,5 @@
-// Output rounding of the HB2 sum: half to even at 2**-19, then saturate to 16 bits
+// Output rounding of the HB2 sum: half to even at 2**-19, then saturate to 16 bits.
+// out_saturated is high with a sample whose I or Q was clipped (release 1.1).
 module ddc_round_sat (
   input  logic               clk,
   input  logic               scan_en,
@@ -8,13 +9,15 @@ module ddc_round_sat (
   input  logic               in_valid,
   output logic signed [15:0] out_i,
   output logic signed [15:0] out_q,
-  output logic               out_valid
+  output logic               out_valid,
+  output logic               out_saturated
 );
 
   logic               load;
   logic               output_clk;
   logic signed [15:0] result_i;
   logic signed [15:0] result_q;
+  logic               clipped;
 
   function automatic logic signed [15:0] round_saturate(input logic signed [35:0] value);
     logic               round_up;
@@ -28,8 +31,18 @@ module ddc_round_sat (
     end
   endfunction
 
+  // The rounded value lies outside 16 bits, so round_saturate clips it
+  function automatic logic saturates(input logic signed [35:0] value);
+    logic               round_up;
+    logic signed [17:0] rounded;
+    round_up = value[18] & ((|value[17:0]) | value[19]);
+    rounded = {value[35], value[35:19]} + 18'(round_up);
+    saturates = !(rounded[17:15] == 3'b000 || rounded[17:15] == 3'b111);
+  endfunction
+
   assign result_i = round_saturate(in_i);
   assign result_q = round_saturate(in_q);
+  assign clipped = saturates(in_i) | saturates(in_q);
 
   // The HB2 sum holds for two cycles after in_valid, so the register loads in the second
   always_ff @(posedge clk) begin
@@ -52,6 +65,7 @@ module ddc_round_sat (
   always_ff @(posedge output_clk) begin
     out_i <= result_i;
     out_q <= result_q;
+    out_saturated <= clipped;
   end
 
 endmodule

@@ -12,6 +12,7 @@ module ddc_slot_buffer (
   input  logic        sample_valid,
   input  logic [15:0] sample_i,
   input  logic [15:0] sample_q,
+  input  logic        sample_saturated,
   input  logic [14:0] release_offset,
   input  logic [14:0] slot_period,
   input  logic        strobe,
@@ -22,7 +23,8 @@ module ddc_slot_buffer (
   output logic        head_last,
   output logic        evt_overflow,
   output logic        evt_late,
-  output logic        evt_missed
+  output logic        evt_missed,
+  output logic        evt_saturated
 );
 
   // The strobe arrives here two cycles after the pin, through the port and
@@ -332,10 +334,13 @@ module ddc_slot_buffer (
       evt_overflow <= 1'b0;
       evt_late <= 1'b0;
       evt_missed <= 1'b0;
+      evt_saturated <= 1'b0;
     end else begin
       evt_overflow <= sample_taken & pair_full & bank_full;
       evt_late <= point_next & ~read_drained;
       evt_missed <= strobe_taken & first_pending;
+      // A clipped sample counts only if it is taken, not if it is discarded
+      evt_saturated <= sample_taken & sample_saturated;
     end
   end
 

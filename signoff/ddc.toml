@@ -77,3 +77,20 @@ fails = "bench:run/test=release"
 [[fault]]
 patch = "tests/cases/fault_early_samples.patch"
 fails = "bench:run/test=enable"
+
+# STATUS.SATURATED, from release 1.1
+
+# SATURATED set by a clip of I only
+[[fault]]
+patch = "tests/cases/fault_saturated_i_only.patch"
+fails = "bench:run/test=saturation"
+
+# SATURATED set by samples that are discarded
+[[fault]]
+patch = "tests/cases/fault_saturated_discarded.patch"
+fails = "bench:run/test=saturation"
+
+# A STATUS write of 1 wins over a clip in the same cycle
+[[fault]]
+patch = "tests/cases/fault_saturated_clear_wins.patch"
+fails = "bench:run/test=saturation"

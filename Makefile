@@ -12,14 +12,12 @@ include flow/scan_chains.mk
 include eco/eco.mk
 
 SIGNOFF_CONFIG = signoff/ddc.toml
-ECO_SIGNOFF_CONFIG = signoff/ddc_eco.toml
 
-# Hand-off of release 1.0 and of the release 1.1 ECO: layout views and the power reports of
-# idle, one-carrier and full load
-all: views power-ratio eco-views eco-power-ratio
+# Hand-off: layout views and the power reports of idle, one-carrier and full load
+all: views power-ratio
 
 # Checks run on every landing
-ci: model-check ci-signoff ci-signoff-eco flow-ci equiv-ci ci-early floorplan-check-test
+ci: model-check ci-signoff flow-ci equiv-ci ci-early floorplan-check-test
 
 model-check: vectors-check
 	$(PYTHON_EXE) model/gen_sincos_table.py --check
@@ -28,31 +26,26 @@ model-check: vectors-check
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
-ci-signoff-eco: eco-sources
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_eco
-
 ci-early: $(FLOW_BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def --out $(BUILD)/signoff/early
 
-# Full sign-off from a clean build: every stage of release 1.0 and its closing ECO, the release
-# 1.1 ECO on that layout, the command on both, and the project's own checks on both layouts.
-# RECORD=1 renews runs/signoff.csv from the run. RELEASE=1 applies the release bars, under which
-# nothing may be open and the figures must match the committed record, so a release is a run of
-# its own after the record has been committed.
+# Full sign-off from a clean build: every stage and the closing ECO, the command, and the
+# project's own checks on the layout. RECORD=1 renews runs/signoff.csv from the run. RELEASE=1
+# applies the release bars, under which nothing may be open and the figures must match the
+# committed record, so a release is a run of its own after the record has been committed.
 ifeq ($(RELEASE)$(RECORD),11)
 $(error RELEASE=1 compares with the committed record, so it cannot be given with RECORD=1)
 endif
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
-# The two sign-offs run one after the other, and the own checks beside them, since those are
-# mostly single-threaded simulations.
-signoff: eco views eco-views
-	$(MAKE) -j6 signoff-runs own-checks eco-own-checks
+# The own checks run beside the sign-off command, since they are mostly single-threaded
+# simulations.
+signoff: eco views
+	$(MAKE) -j6 signoff-runs own-checks
 
 signoff-runs:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ddc
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ddc_eco
 
 own-checks: scan-shift reset-x vt-mix power-ratio scan-shift-bad reset-x-bad views-check-bad scan-chains-bad
 
-.PHONY: all ci model-check ci-signoff ci-signoff-eco ci-early signoff signoff-runs own-checks
+.PHONY: all ci model-check ci-signoff ci-early signoff signoff-runs own-checks

@@ -1,10 +1,8 @@
-"""Design description of release 1.1 from that of release 1.0."""
+"""Design description of a functional ECO: the release's, pointed at the patched copy."""
 
 import argparse
 import json
 import os
-
-NEW_RUNS = ["+test=saturation"]
 
 
 def main():
@@ -12,6 +10,7 @@ def main():
     parser.add_argument("design")
     parser.add_argument("--src", required=True, help="folder of the patched rtl/ and tb/")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--run", action="append", default=[], help="a bench run that the ECO adds, as +test=NAME")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -28,7 +27,7 @@ def main():
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     plusargs = design["bench"]["plusargs"]
-    design["bench"]["plusargs"] = plusargs + [run for run in NEW_RUNS if run not in plusargs]
+    design["bench"]["plusargs"] = plusargs + [run for run in args.run if run not in plusargs]
 
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)

@@ -1,29 +1,38 @@
-# Release 1.1 sources: the 1.0 RTL and testbench with the patches of eco/ applied, under the
-# build folder. Included by the top Makefile after tools/tools.mk.
+# Functional ECO on the released routed layout. Its RTL and testbench changes are the patches
+# eco/*.patch, applied to a copy under the build folder, and eco/changed_registers.txt lists the
+# released registers whose next state changes. The targets here run only when asked for, since
+# the release itself carries no ECO. Included by the top Makefile after tools/tools.mk.
 
 ECO_BUILD = $(BUILD)/eco
 ECO_SRC = $(ECO_BUILD)/src
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_TB_FILE = $(ECO_SRC)/tb/ddc_tb.sv
 ECO_PATCHES = $(wildcard eco/*.patch)
+ECO_CHANGED = eco/changed_registers.txt
+# Names of new cells and nets start with ECO_NAME, and bench runs that the ECO adds are listed
+# in ECO_RUNS as +test=NAME.
+ECO_NAME ?= eco1
+ECO_RUNS ?=
 
 # One copy for every patch, remade when any source or patch changes
 $(ECO_BUILD)/sources.md5: $(RTL_FILES) tb/ddc_tb.sv $(ECO_PATCHES) design.json eco/design.py FORCE
-	$(call stamp,patch -p1)
+	@test -n "$(ECO_PATCHES)" || { echo "no ECO: eco/ holds no patch"; exit 1; }
+	$(call stamp,patch -p1 $(ECO_RUNS))
 
 $(ECO_BUILD)/sources.done: $(ECO_BUILD)/sources.md5
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/rtl $(ECO_SRC)/tb
 	@cp $(RTL_FILES) $(ECO_SRC)/rtl/ && cp tb/ddc_tb.sv $(ECO_SRC)/tb/
 	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	@$(PYTHON_EXE) eco/design.py design.json --src $(ECO_SRC) --out $(ECO_BUILD)/design.json
+	@$(PYTHON_EXE) eco/design.py design.json --src $(ECO_SRC) --out $(ECO_BUILD)/design.json \
+	    $(addprefix --run ,$(ECO_RUNS))
 	@touch $@
-	@echo "release 1.1 sources in $(ECO_SRC)"
+	@echo "ECO sources in $(ECO_SRC)"
 
 eco-sources: $(ECO_BUILD)/sources.done
 
 .PHONY: eco-sources
 
-# Synthesis of the release 1.1 RTL, with the script and settings of release 1.0
+# Synthesis of the patched RTL, with the release's script and settings
 ECO_SYNTH_DIR = $(ECO_BUILD)/synth
 ECO_NETLIST = $(ECO_SYNTH_DIR)/$(FLOW_BLOCK).v
 
@@ -49,13 +58,13 @@ ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
 $(ECO_NETLIST): eco-synth ;
 endif
 
-$(ECO_BUILD)/patch.md5: $(ECO_NETLIST) $(ECO_RELEASED).v $(ECO_RELEASED).def eco/changed_registers.txt \
+$(ECO_BUILD)/patch.md5: $(ECO_NETLIST) $(ECO_RELEASED).v $(ECO_RELEASED).def $(ECO_CHANGED) \
         eco/make_patch.py FORCE
-	$(call stamp,$(PYTHON_EXE))
+	$(call stamp,$(PYTHON_EXE) $(ECO_NAME))
 
 $(ECO_PATCH): $(ECO_BUILD)/patch.md5
 	$(PYTHON_EXE) eco/make_patch.py --new $(ECO_NETLIST) --released $(ECO_RELEASED).v --def $(ECO_RELEASED).def \
-	    --changed eco/changed_registers.txt --liberty $(ECO_LIBERTY) --tcl $@ --report $(ECO_BUILD)/patch.rpt
+	    --changed $(ECO_CHANGED) --liberty $(ECO_LIBERTY) --prefix $(ECO_NAME)_ --tcl $@ --report $(ECO_BUILD)/patch.rpt
 
 # The ECO stage on the released routed layout
 $(ECO_FLOW)/8_eco.md5: $(ECO_RELEASED).odb $(ECO_RELEASED).spef $(ECO_PATCH) $(FLOW_LIB)/function_eco.tcl \
@@ -78,10 +87,10 @@ eco-layout: $(ECO_FLOW)/8_eco.gds
 
 # Views and own checks of the ECO's layout, from the release's targets pointed at it. The patch
 # puts each new flop into the chain that runs nearest, so the clk_dsp chains may differ by as
-# many flops as it adds (12), and the chain report gives each chain's length.
+# many flops as it adds (ECO_SCAN_SPREAD), and the chain report gives each chain's length.
 ECO_VIEWS = $(ECO_BUILD)/views
 ECO_DFT = $(ECO_BUILD)/dft
-ECO_SCAN_SPREAD = 12
+ECO_SCAN_SPREAD ?= 12
 ECO_SETTINGS = FLOW_BUILD=$(ECO_FLOW) VIEW_STAGE=8_eco VIEWS_DIR=$(ECO_VIEWS) \
 	FINAL_NETLIST=$(ECO_FLOW)/8_eco.v FINAL_DEF=$(ECO_FLOW)/8_eco.def FINAL_SPEF=$(ECO_FLOW)/8_eco.spef \
 	SCAN_CHAINS=$(ECO_FLOW)/scan_chains.rpt SCAN_SPREAD=$(ECO_SCAN_SPREAD) DFT_DIR=$(ECO_DFT) \
@@ -98,10 +107,12 @@ eco-power-ratio: eco-layout eco-sources
 
 .PHONY: eco-views eco-own-checks eco-power-ratio
 
-# Close-up of the densest part of the patch, the new cells highlighted
+# Close-up of the densest part of the patch, the new cells highlighted. ECO_PICTURE_CELLS may
+# add the names of new registers.
+ECO_PICTURE_CELLS ?=
 eco-picture: $(ECO_FLOW)/8_eco.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(ECO_FLOW)/eco_cells.png PICTURE_MARGIN=10 \
-	    PICTURE_CELLS='eco11_* *saturated* *status?\[?\]?\[3?\]*' \
+	    PICTURE_CELLS='$(ECO_NAME)_* $(ECO_PICTURE_CELLS)' \
 	    openroad -gui -exit $(FLOW_LIB)/eco_picture.tcl > $(ECO_FLOW)/logs/picture.log 2>&1
 	convert $(ECO_FLOW)/eco_cells.png -resize 700x700 -colors 64 $(ECO_FLOW)/eco_cells.png
 

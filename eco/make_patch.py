@@ -18,7 +18,7 @@ from collections import defaultdict
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L", "rd_out"}
 FLOP_PATTERN = re.compile(r"^(DFF|SDF)")
 BUFFER_PATTERN = re.compile(r"^BUFx")
-PREFIX = "eco11_"
+PREFIX = "eco_"
 
 
 def fail(message):
@@ -198,7 +198,10 @@ def main():
     parser.add_argument("--patterns", type=int, default=6144, help="random patterns of the net match")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", default=PREFIX, help="start of the names of new cells and nets")
     args = parser.parse_args()
+    global PREFIX
+    PREFIX = args.prefix
 
     new = Netlist(args.new)
     old = Netlist(args.released)

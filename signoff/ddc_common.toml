@@ -1,5 +1,5 @@
-# Modes, port budgets, scan, crossings and power of the block, shared by release 1.0 and the
-# release 1.1 ECO
+# Modes, port budgets, scan, crossings and power of the block, shared by the release
+# configuration and that of a functional ECO on its layout
 patience = 3
 
 # Modes

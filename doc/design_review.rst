@@ -257,8 +257,8 @@ Release 1.1
 Release 1.1 adds STATUS.SATURATED and the ID revision by a functional ECO on the
 release 1.0 layout. The new function was not put to a review of its own. The
 cases below are the ones its specification names, and each has a planted fault
-in the release 1.1 sign-off configuration that the ``saturation`` run must
-catch.
+in the sign-off configuration that the ``saturation`` run must catch. From
+release 1.2 the change is part of the RTL itself, and the faults patch ``rtl/``.
 
 .. list-table::
    :header-rows: 1
@@ -289,3 +289,64 @@ catch.
 The bench does not yet hit a clip that is lost to OVERFLOW, a half-even tie at
 32,767.5, a clip inside the 4-cycle clear after an enable, or the exact cycle
 boundary of a disable. They are listed as open in the README.
+
+Release 1.2
+===========
+
+Release 1.2 is a new layout of the release 1.1 function, with the ECO folded
+into the sources, scan stitching that follows the clock tree, power recovery
+and spare cells. Its plan was given, with the requirements and the released
+project, to one reviewer who had no part in it. The findings were checked
+against the project's files and the plan was corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The fold cannot land in parts. With the 1.1 bench in ``tb/`` and the
+       patched RTL in ``rtl/``, the ECO configuration still in CI applies its
+       bench patch again, patch stops on a reversed patch (24 of 24 hunks),
+       and CI fails.
+     - serious
+     - The first landing folds RTL and bench, and takes the ECO
+       configuration, its patches and its CI and sign-off targets out in the
+       same commit set.
+     - CI at that landing.
+   * - Spare flops fail the block's own scan checks. A flop with its clock
+       tied and no chain stops the scan shift script at its clock trace, the
+       chain trace at "scan flops on no chain", and the placed-layout check
+       at unconstrained endpoints.
+     - serious
+     - Spares are listed in one generated table, and each own check and the
+       placed-layout check skip exactly the instances in it, with the
+       reason. A damaged twin in which one functional flop is left out of
+       its chain still fails.
+     - ``scan-shift``, ``scan-chains`` and the placed-layout check with
+       spares in, and their damaged twins.
+   * - The three SATURATED planted faults patch files under the ECO's build
+       copy, not ``rtl/``, so in the main configuration they patch nothing
+       and the faults check fails.
+     - serious
+     - The three patches are rewritten against ``rtl/`` in the first landing,
+       and each is seen caught before the release run.
+     - Sign-off's faults check, 17 of 17.
+   * - Release goals as sign-off bars. A power cut that misses 5% after
+       three attempts would leave 1.2 open, and so never signed off with
+       ``--release``, although every limit of the specification holds.
+     - serious
+     - The release's own goals are recorded figures, judged in the run
+       record and the README beside their target. The sign-off bars stay
+       the specification's limits and the project's own checks.
+     - The release run's record and the README's table.
+   * - Older releases no longer sign off at their commits. Their bench is
+       the 1.0 bench, which differs from the bench now locked, so the lock
+       check fails there.
+     - minor
+     - The README says that an older release is rebuilt at its commit with
+       ``make`` (layout, views and own checks), and that its sign-off is its
+       recorded run.
+     - None needed beyond the README.

@@ -72,9 +72,17 @@ Carrier c (0 to 3) has its registers at 0x100 + 0x20 * c.
 
 ID reads 0x0DDC0104 in release 1.0 and 0x0DDC0204 from release 1.1. Bits
 31:16 are the block code 0x0DDC, bits 15:8 the REVISION (1 for release 1.0,
-2 for release 1.1) and bits 7:0 the number of carriers, 4. Software tells a
+2 from release 1.1) and bits 7:0 the number of carriers, 4. Software tells a
 1.1 block from a 1.0 one by REVISION, and the older reading of bits 31:8 as
 the block code 0x0DDC01 holds for release 1.0 only.
+
+REVISION counts revisions of the register map, not layouts. Release 1.2 is a
+new layout of the release 1.1 function with the same register map, so it
+reads 0x0DDC0204 as well, and software cannot tell a 1.2 block from a 1.1
+one. A tester can, by the lengths of the scan chains, which the chain table of
+each release's hand-off gives: the ECO of release 1.1 left its clk_dsp chains
+between 1,633 and 1,640 flops long, and release 1.2 balances them within one
+flop again.
 
 SATURATED (STATUS bit 3, from release 1.1) is set when the output rounding of
 the carrier (see the plan, Rounding and saturation) clips I or Q of a sample

@@ -239,6 +239,21 @@ hold-classes: $(FLOW_BUILD)/$(VIEW_STAGE).def
 	$(PYTHON_EXE) $(FLOW_LIB)/hold_classes.py $< --stage "Clock tree=$(FLOW_BUILD)/4_cts.def" \
 	    --stage "Global route=$(FLOW_BUILD)/5_groute.def" --stage "Route=$(FLOW_BUILD)/5_route.def"
 
+# Clock arrivals at the scan hops and SRAM inputs at FF in shift and functional mode, and at the
+# worst setup paths at SS, of the last layout
+# It reads the layout as it stands and builds nothing, so it may run with fewer threads.
+CLOCK_REPORT_DIR = $(FLOW_BUILD)/reports
+clock-report: FLOW_THREADS = 4
+clock-report:
+	@test -f $(FLOW_BUILD)/$(VIEW_STAGE).odb || { echo "no layout $(FLOW_BUILD)/$(VIEW_STAGE).odb"; exit 1; }
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@for run in shift:ff func:ff func:ss; do \
+	    REPORT_STAGE=$(VIEW_STAGE) REPORT_MODE=$${run%:*} REPORT_CORNER=$${run#*:} REPORT_DIR=$(CLOCK_REPORT_DIR) \
+	        $(PNR_RUN) $(FLOW_LIB)/clock_report.tcl > $(FLOW_BUILD)/logs/clock_report_$${run%:*}_$${run#*:}.log 2>&1 \
+	        || { tail -n 20 $(FLOW_BUILD)/logs/clock_report_$${run%:*}_$${run#*:}.log; exit 1; }; \
+	done
+	@cat $(CLOCK_REPORT_DIR)/scan_hops_shift_ff.txt | head -8
+
 # Early sign-off on the placed layout, in its own folder
 flow-early: $(FLOW_BUILD)/3_place.def
 	signoff run signoff/$(FLOW_BLOCK).toml --early $(FLOW_BUILD)/3_place.def --out $(BUILD)/signoff/$(FLOW_BLOCK).early
@@ -251,4 +266,4 @@ flow-picture:
 	convert $(FLOW_BUILD)/layout.png -colors 64 $(FLOW_BUILD)/layout.png
 
 .PHONY: FORCE synth floorplan pdn place cts groute route finish eco views view-files flow-check floorplan-check flow-ci \
-        floorplan-check-test flow-early flow-picture hold-classes
+        floorplan-check-test flow-early flow-picture hold-classes clock-report

@@ -1,4 +1,4 @@
-# Stitch the scan chains by location, after the first global placement
+# Stitch the scan chains by clock branch and location, after the first global placement
 
 namespace eval scan {
   variable root_of_net
@@ -124,7 +124,7 @@ proc scan::loads_of {net} {
 }
 
 # Order units along lanes, down one lane and up the next
-proc scan::snake {units from_top} {
+proc scan::snake_units {units from_top} {
   set count 0
   set xs {}
   set ys {}
@@ -157,12 +157,9 @@ proc scan::snake {units from_top} {
     lappend order {*}$members
   }
 
-  set flops {}
-  foreach unit [scan::untangle $order] {
-    lappend flops {*}[lindex $unit 2]
-  }
-  return $flops
+  return [scan::untangle $order]
 }
+
 
 # Undo crossings of the snake: reverse a stretch wherever that shortens the path
 # between its ends. Only near neighbours are tried, and both chain ends stay put.
@@ -299,6 +296,29 @@ proc scan::driver_of_inst {inst} {
   error "scan_stitch: [$inst getName] has no output"
 }
 
+# Clock gate above a flop, through buffers and inverters, or "root" for an ungated flop, and
+# the net at its clock pin. Before the tree is built that net is the gate's own output.
+proc scan::clock_group {inst} {
+  set leaf [[$inst findITerm CLK] getNet]
+  set net $leaf
+  while {$net != "NULL"} {
+    set drive [scan::driver $net]
+    if {$drive == ""} {
+      break
+    }
+    set driver [$drive getInst]
+    set master [[$driver getMaster] getName]
+    if {[regexp {^ICGx} $master]} {
+      return [list [$driver getName] [$leaf getName]]
+    }
+    if {![scan::is_buffer $master] && ![scan::is_inverter $master]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list root [$leaf getName]]
+}
+
 # A unit is a lone flop or a whole synchronizer, placed at its first stage
 proc scan::units {flops in_sync_name stages_name} {
   upvar $in_sync_name in_sync $stages_name stages
@@ -316,9 +336,77 @@ proc scan::units {flops in_sync_name stages_name} {
       set members [list $inst]
     }
     lassign [[lindex $members 0] getLocation] x y
-    lappend units [list $x $y $members]
+    lassign [scan::clock_group [lindex $members 0]] gate leaf
+    lappend units [list $x $y $members $gate $leaf]
   }
   return $units
+}
+
+proc scan::centre {units} {
+  set x 0.0
+  set y 0.0
+  foreach unit $units {
+    set x [expr {$x + [lindex $unit 0]}]
+    set y [expr {$y + [lindex $unit 1]}]
+  }
+  set count [llength $units]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc scan::distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Groups in nearest-neighbour order from a start point: each next group is the one whose
+# centre lies nearest the last unit placed so far.
+proc scan::nearest_order {groups start} {
+  set centres [dict create]
+  dict for {key units} $groups {
+    dict set centres $key [scan::centre $units]
+  }
+  set order {}
+  set here $start
+  while {[dict size $centres] > 0} {
+    set best ""
+    set best_distance 0
+    dict for {key centre} $centres {
+      set distance [scan::distance $here $centre]
+      if {$best == "" || $distance < $best_distance} {
+        set best $key
+        set best_distance $distance
+      }
+    }
+    lappend order $best
+    set here [dict get $centres $best]
+    dict unset centres $best
+  }
+  return $order
+}
+
+# Path through the units of one clock that keeps the flops of each clock gate together, and
+# within a gate those of each clock leaf. A hop between two branches of the tree carries their
+# skew, and at FF that is what needs hold buffers, so such hops are kept to one for each leaf.
+proc scan::branch_path {units start} {
+  set by_gate [dict create]
+  foreach unit $units {
+    dict lappend by_gate [lindex $unit 3] $unit
+  }
+  set path {}
+  set here $start
+  foreach gate [scan::nearest_order $by_gate $here] {
+    set by_leaf [dict create]
+    foreach unit [dict get $by_gate $gate] {
+      dict lappend by_leaf [lindex $unit 4] $unit
+    }
+    foreach leaf [scan::nearest_order $by_leaf $here] {
+      set members [dict get $by_leaf $leaf]
+      set from_top [expr {[lindex $here 1] >= [lindex [scan::centre $members] 1]}]
+      set ordered [scan::snake_units $members $from_top]
+      lappend path {*}$ordered
+      set here [lrange [lindex $ordered end] 0 1]
+    }
+  }
+  return $path
 }
 
 set block [ord::get_db_block]
@@ -442,20 +530,18 @@ if {$pins_placed} {
     lappend dsp_chains [lindex $item 0]
   }
 }
-set die_top [[$block getDieArea] yMax]
-set die_middle [expr {([[$block getDieArea] yMin] + $die_top) / 2}]
-set from_top 1
-set port [$block findBTerm {scan_in[0]}]
-lassign [$port getFirstPinLocation] placed x y
-if {$placed && $y < $die_middle} {
-  set from_top 0
-}
-
-# Split clk_dsp into seven columns, lengths within one flop of each other
+# Split one clk_dsp path into seven chains, lengths within one flop of each other. The path
+# starts at the first chain's scan_in pin, or at the north-west corner before the pins are placed.
 set total [llength $flops_of(clk_dsp)]
 set base [expr {$total / 7}]
 set extra [expr {$total % 7}]
-set queue [lsort -real -index 0 [scan::units $flops_of(clk_dsp) in_sync sync_stages]]
+lassign [[$block findBTerm "scan_in\[[lindex $dsp_chains 0]\]"] getFirstPinLocation] placed start_x start_y
+if {!$placed} {
+  set start_x [[$block getDieArea] xMin]
+  set start_y [[$block getDieArea] yMax]
+}
+set start [list $start_x $start_y]
+set queue [scan::branch_path [scan::units $flops_of(clk_dsp) in_sync sync_stages] $start]
 set column 0
 foreach chain $dsp_chains {
   set room [expr {$base + ($column < $extra ? 1 : 0)}]
@@ -475,14 +561,20 @@ foreach chain $dsp_chains {
     }
   }
   set queue [concat $deferred $queue]
-  set order($chain) [scan::snake $members $from_top]
+  set order($chain) {}
+  foreach unit $members {
+    lappend order($chain) {*}[lindex $unit 2]
+  }
   set clock_of($chain) clk_dsp
   incr column
 }
 if {[llength $queue] > 0} {
   error "scan_stitch: [llength $queue] clk_dsp units left over"
 }
-set order(7) [scan::snake [scan::units $flops_of(pclk) in_sync sync_stages] $from_top]
+set order(7) {}
+foreach unit [scan::branch_path [scan::units $flops_of(pclk) in_sync sync_stages] $start] {
+  lappend order(7) {*}[lindex $unit 2]
+}
 set clock_of(7) pclk
 
 # Connect scan_in to SI, QN to the next SI, and the last QN to scan_out

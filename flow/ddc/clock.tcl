@@ -7,15 +7,16 @@ estimate_parasitics -placement
 # SRAM clock taps
 # The tree balances each SRAM clock against the registers, but an SRAM input needs 50 ps of hold,
 # more than a scan flop's clock-to-output at FF. Each SRAM's own clock gate is therefore moved up
-# the register tree, one buffer at a time, to the tap at which the SRAM clock leads the registers
-# that drive its inputs by about sram_clock_lead. That costs setup on the SRAM inputs only, which
-# have most of a cycle to spare, and saves most of their hold buffers.
-proc mean_arrival {pins} {
-    set sum 0.0
+# the register tree, one buffer at a time, to the tap at which the SRAM clock leads the earliest
+# of the registers that drive its inputs by about sram_clock_lead. That costs setup on the SRAM
+# inputs only, which have most of a cycle to spare, and saves their hold buffers. Arrivals here
+# are the slow corner's, the larger of the two loaded.
+proc earliest_arrival {pins} {
+    set earliest 1e9
     foreach pin $pins {
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
     }
-    expr {$sum / [llength $pins]}
+    return $earliest
 }
 
 foreach sram [get_cells -filter "ref_name == $sram_master" *] {
@@ -32,7 +33,7 @@ foreach sram [get_cells -filter "ref_name == $sram_master" *] {
     foreach register [get_fanin -to $inputs -startpoints_only -only_cells] {
         lappend launch_clocks {*}[get_pins -quiet [get_full_name $register]/CLK]
     }
-    set target [expr {[mean_arrival $launch_clocks] - $sram_clock_lead}]
+    set target [expr {[earliest_arrival $launch_clocks] - $sram_clock_lead}]
 
     set tap [get_nets -of_objects $gate_clock]
     set best_tap $tap
@@ -58,6 +59,6 @@ foreach sram [get_cells -filter "ref_name == $sram_master" *] {
         connect_pin [get_full_name $best_tap] $gate_clock
         estimate_parasitics -placement
     }
-    puts [format "SRAM clock %s: %.1f ps against %.1f ps for its registers, tap %s" $sram_name \
+    puts [format "SRAM clock %s: %.1f ps against %.1f ps for its earliest register, tap %s" $sram_name \
         [get_property $sram_clock arrival_max_rise] [expr {$target + $sram_clock_lead}] [get_full_name $best_tap]]
 }

@@ -99,12 +99,16 @@ set port_buffer BUFx2_ASAP7_75t_L
 
 # Clock tree
 # LVT buffers only. The skew bound keeps the port registers within 30 ps of the mean arrival,
-# and the slew aim at SS keeps the clock pins under 60 ps at typical.
+# and the slew aim at SS keeps the clock pins under 60 ps at typical. The root cell also
+# drives each clock gate's branch, most of which hold 20 to 60 registers, and a BUFx8 there in
+# place of a BUFx24 took the tree from 473 to 409 cells and its power by 0.26 mW (run 019).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_root_buffer BUFx8_ASAP7_75t_L
 set clock_max_skew 25
 set clock_max_slew 60
-set sram_clock_lead 30
+# The SRAM clock leads its earliest launching register by 70 ps at SS, about 45 ps at FF, which
+# meets its 50 ps hold with the flop's clock-to-output. Its inputs keep over 350 ps of setup.
+set sram_clock_lead 70
 
 # Repair
 set setup_margin 10

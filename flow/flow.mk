@@ -26,7 +26,7 @@ export FLOW_NETLIST = $(NETLIST)
 export FLOW_SCAN_REPLACE = $(FLOW_LIB)/scan_replace.tcl
 export FLOW_SCAN_STITCH = $(FLOW_LIB)/scan_stitch.tcl
 
-STAGE_COMMON = $(FLOW_LIB)/common.tcl $(FLOW_BLOCK_DIR)/setup.tcl $(PNR_HOOKS) $(SDC_FILES)
+STAGE_COMMON = $(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_BLOCK_DIR)/setup.tcl $(PNR_HOOKS) $(SDC_FILES)
 
 .DELETE_ON_ERROR:
 FORCE:
@@ -125,6 +125,7 @@ $(addprefix $(VIEWS_DIR)/$(FLOW_BLOCK),.gds .lef .v .spef $(VIEW_CORNERS:%=_%.li
 	@echo "views of $(VIEW_STAGE)"
 	@cp $(FLOW_BUILD)/$(VIEW_STAGE).gds $(VIEWS_DIR)/$(FLOW_BLOCK).gds
 	@cp $(FLOW_BUILD)/$(VIEW_STAGE).spef $(VIEWS_DIR)/$(FLOW_BLOCK).spef
+	@cp $(FLOW_BUILD)/$(VIEW_STAGE)_spares.txt $(VIEWS_DIR)/$(FLOW_BLOCK)_spares.txt
 	@$(PNR_RUN) $(FLOW_LIB)/abstract.tcl > $(FLOW_BUILD)/logs/abstract.log 2>&1 \
 	    || { tail -n 30 $(FLOW_BUILD)/logs/abstract.log; exit 1; }
 	@for corner in $(VIEW_CORNERS); do \
@@ -210,13 +211,14 @@ view-files: $(VIEWS_DIR)/$(FLOW_BLOCK).gds
 # flow-ci stops after placement on any fault of constraints, macros or supplies, and holds
 # the placed layout to the floorplan and scan plan.
 flow-check: $(FLOW_BUILD)/3_place.odb
-	@CHECK_STAGE=3_place $(PNR_RUN) $(FLOW_LIB)/check.tcl > $(FLOW_BUILD)/logs/check.log 2>&1 \
+	@CHECK_STAGE=3_place CHECK_SPARES=$(FLOW_BUILD)/3_place_spares.txt \
+	    $(PNR_RUN) $(FLOW_LIB)/check.tcl > $(FLOW_BUILD)/logs/check.log 2>&1 \
 	    || { grep -A2 '^FAULT\|rror' $(FLOW_BUILD)/logs/check.log; exit 1; }
 	@tail -n 1 $(FLOW_BUILD)/logs/check.log
 
 floorplan-check: $(FLOW_BUILD)/3_place.def
-	@CHECK_DEF=$(FLOW_BUILD)/3_place.def $(PNR_RUN) $(FLOW_BLOCK_DIR)/check_floorplan.tcl \
-	    > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1 \
+	@CHECK_DEF=$(FLOW_BUILD)/3_place.def CHECK_SPARES=$(FLOW_BUILD)/3_place_spares.txt \
+	    $(PNR_RUN) $(FLOW_BLOCK_DIR)/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1 \
 	    || { grep '^FAULT\|rror' $(FLOW_BUILD)/logs/check_floorplan.log; exit 1; }
 	@grep '^PASS\|^FIGURE' $(FLOW_BUILD)/logs/check_floorplan.log
 
@@ -227,7 +229,8 @@ floorplan-check-test: $(FLOW_BUILD)/3_place.def
 	@mkdir -p $(BUILD)/tests
 	@CASE_DEF=$(BUILD)/tests/flipped_macro.def CASE_STAGE=3_place \
 	    $(PNR_RUN) tests/cases/flipped_macro.tcl > $(BUILD)/tests/flipped_macro.log 2>&1
-	@if CHECK_DEF=$(BUILD)/tests/flipped_macro.def $(PNR_RUN) $(FLOW_BLOCK_DIR)/check_floorplan.tcl \
+	@if CHECK_DEF=$(BUILD)/tests/flipped_macro.def CHECK_SPARES=$(FLOW_BUILD)/3_place_spares.txt \
+	        $(PNR_RUN) $(FLOW_BLOCK_DIR)/check_floorplan.tcl \
 	        > $(BUILD)/tests/check_flipped_macro.log 2>&1; then \
 	    echo "floorplan check passed a flipped SRAM"; exit 1; \
 	fi

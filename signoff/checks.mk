@@ -6,6 +6,7 @@ FINAL_NETLIST ?= $(FLOW_BUILD_DIR)/7_eco.v
 FINAL_DEF ?= $(FLOW_BUILD_DIR)/7_eco.def
 FINAL_SPEF ?= $(FLOW_BUILD_DIR)/7_eco.spef
 SCAN_CHAINS ?= $(FLOW_BUILD_DIR)/scan_chains.rpt
+SPARES ?= $(basename $(FINAL_NETLIST))_spares.txt
 
 DFT_DIR ?= build/dft
 DFT_TIMEOUT ?= 1800
@@ -28,22 +29,30 @@ dft_sim = timeout $(DFT_TIMEOUT) $(SIM_RUN) $(SIM_NETLIST_FLAGS) $(SIM_TOP) $(1)
 dft_expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "the damaged netlist passed"; exit 1; fi; \
 	cat $(2); grep -q '$(3)' $(2) || { echo "the failure is not the expected one: $(3)"; exit 1; }
 
-# Scan shift through every chain
+# Scan shift through every chain. The free spare flops of the layout's spare table are on no
+# chain, and are left out of the expected lengths.
 scan-shift: $(FINAL_NETLIST)
 	$(dft_sim_tools)
-	$(CHECK_PYTHON) signoff/scan_shift.py prepare --netlist $(FINAL_NETLIST) --out $(DFT_DIR)/scan_shift
+	$(CHECK_PYTHON) signoff/scan_shift.py prepare --netlist $(FINAL_NETLIST) --out $(DFT_DIR)/scan_shift \
+		$(if $(SPARES),--spares $(SPARES))
 	$(call dft_sim,scan_shift_bench,$(DFT_DIR)/scan_shift/files.f,$(DFT_DIR)/scan_shift/sim.log)
 	$(CHECK_PYTHON) signoff/scan_shift.py check --out $(DFT_DIR)/scan_shift \
 		--log $(DFT_DIR)/scan_shift/sim.log $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)) --spread $(SCAN_SPREAD)
 
-# The same on a copy with one flop bypassed, which must fail
+# The same on a copy with one flop bypassed, and on one with a flop left out of its chain,
+# which is no spare. Both must fail.
 scan-shift-bad: $(FINAL_NETLIST)
 	$(dft_sim_tools)
 	$(CHECK_PYTHON) signoff/scan_shift.py prepare --netlist $(FINAL_NETLIST) --out $(DFT_DIR)/scan_shift_bad \
-		--case tests/cases/scan_chain_skip.txt
+		--case tests/cases/scan_chain_skip.txt $(if $(SPARES),--spares $(SPARES))
 	$(call dft_sim,scan_shift_bench,$(DFT_DIR)/scan_shift_bad/files.f,$(DFT_DIR)/scan_shift_bad/sim.log)
 	$(call dft_expect_failure,$(CHECK_PYTHON) signoff/scan_shift.py check --out $(DFT_DIR)/scan_shift_bad \
 		--log $(DFT_DIR)/scan_shift_bad/sim.log $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)) --spread $(SCAN_SPREAD),$(DFT_DIR)/scan_shift_bad/check.log,^scan_shift: clk_dsp chains hold)
+	$(CHECK_PYTHON) signoff/scan_shift.py prepare --netlist $(FINAL_NETLIST) --out $(DFT_DIR)/scan_shift_unstitched \
+		--case tests/cases/scan_chain_unstitched.txt $(if $(SPARES),--spares $(SPARES))
+	$(call dft_sim,scan_shift_bench,$(DFT_DIR)/scan_shift_unstitched/files.f,$(DFT_DIR)/scan_shift_unstitched/sim.log)
+	$(call dft_expect_failure,$(CHECK_PYTHON) signoff/scan_shift.py check --out $(DFT_DIR)/scan_shift_unstitched \
+		--log $(DFT_DIR)/scan_shift_unstitched/sim.log $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)) --spread $(SCAN_SPREAD),$(DFT_DIR)/scan_shift_unstitched/check.log,^scan_shift: clk_dsp chains hold)
 
 # Control outputs known after reset, from an unknown start
 reset-x: $(FINAL_NETLIST)

@@ -16,8 +16,8 @@ PERIOD_NS = 10.0
 PCLK_OFFSET_NS = 3.0
 
 
-def expected_lengths(graph):
-    clocks = graph.scan_flops_by_clock()
+def expected_lengths(graph, spares):
+    clocks = graph.scan_flops_by_clock(spares)
     others = sorted(set(clocks) - {"clk_dsp", "pclk"})
     if others:
         fail(f"scan flops clocked from {', '.join(others)}")
@@ -124,7 +124,8 @@ def prepare(args):
         netlist.write(os.path.join(args.out, "netlist.v"), rename=gatesim.model_name,
                       replace_pins=replace)
         print(f"scan_shift: {len(replace)} instances changed by {args.case}")
-    dsp, apb = expected_lengths(graph)
+    spares = gatesim.spare_names(netlist, args.spares, "scan_shift") if args.spares else set()
+    dsp, apb = expected_lengths(graph, spares)
     cycles = (dsp + DSP_CHAINS - 1) // DSP_CHAINS
     cycles = max(cycles, apb) + EXTRA_CYCLES
     generator = random.Random(args.seed)
@@ -251,6 +252,7 @@ def main():
                         help="largest difference in length between clk_dsp chains; above 1 the chain report"
                              " gives each chain's length")
     parser.add_argument("--case", help="test case that damages a copy of the netlist")
+    parser.add_argument("--spares", help="spare table of the layout; its free spare flops are on no chain")
     parser.add_argument("--log", help="simulation log")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()

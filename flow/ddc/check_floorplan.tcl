@@ -1,6 +1,7 @@
 # DDC floorplan and scan targets, held against a placed or routed DEF
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib spares.tcl]
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
@@ -203,6 +204,7 @@ if {[info exists column(0)] && [info exists column(1)]} {
     if {abs($band - $east_band) > 0.5} {
         fault [format "the east band is %.2f um, planned %.1f" $band $east_band]
     }
+    set sram_west [expr {[tcl::mathfunc::min {*}[lmap entry $column(0) {lindex $entry 1}]] - $halo_x}]
 } else {
     fault "found [llength $macros] SRAMs, not two columns"
 }
@@ -363,6 +365,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {$chain < 7} {
         lappend lengths [llength $flops]
     }
+    foreach flop $flops {
+        set on_chain([$flop getName]) $chain
+    }
 }
 if {[llength $lengths] == 7 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 4} {
     fault "clk_dsp chains are unbalanced: $lengths flops"
@@ -374,6 +379,35 @@ foreach inst $first_stages {
     }]]
     if {[llength $loads] != 1} {
         fault "synchronizer stage [$inst getName] feeds [llength $loads] cells"
+    }
+}
+
+# Scan flops off the chains
+# Every scan flop is on a chain but the free spare flops, whose clocks are tied until an ECO
+# wires them in. The table of spares comes from the flow, and each of them keeps west of the
+# SRAM columns, out of the halos, the channel and the east band.
+set spares {}
+if {[info exists ::env(CHECK_SPARES)]} {
+    set spares [read_spare_table $::env(CHECK_SPARES)]
+    puts "FIGURE [dict size $spares] spare cells skipped, listed in $::env(CHECK_SPARES)"
+}
+set off_chain 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![info exists on_chain($name)]
+            && ![dict exists $spares $name] && [incr off_chain] <= 10} {
+        fault "scan flop $name is on no chain"
+    }
+}
+if {$off_chain > 10} {
+    fault "$off_chain scan flops are on no chain"
+}
+dict for {name master} $spares {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+        fault "spare $name of the table is not in the layout as $master"
+    } elseif {[info exists sram_west] && [[$inst getBBox] xMax] > $sram_west} {
+        fault "spare $name lies east of the west SRAM column's halo"
     }
 }
 

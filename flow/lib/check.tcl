@@ -24,15 +24,38 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     trace remove execution $query leave note_empty_query
 }
 
+# Spare cells
+# A spare flop's clock is tied low until an ECO wires it in. The timer takes the tie as a
+# constant and lists none of its pins below, but should it list one, only the free spares of
+# the table are passed over. Each of them must be in the layout as listed.
+set spares {}
+set spare_note ""
+if {[info exists ::env(CHECK_SPARES)]} {
+    set spares [read_spare_table $::env(CHECK_SPARES)]
+    set spare_note ", [dict size $spares] spare cells skipped, listed in $::env(CHECK_SPARES)"
+    dict for {name master} $spares {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+            lappend faults "spare $name of the table is not in the layout as $master"
+        }
+    }
+}
+
 # Unconstrained endpoints
 check_setup -unconstrained_endpoints -verbose > $build_dir/unconstrained.rpt
 set report [open $build_dir/unconstrained.rpt]
+set spare_endpoints 0
 foreach line [split [read $report] "\n"] {
     if {[regexp {^\s+(\S+)$} $line -> pin]} {
+        if {[regexp {^(.+)/[^/]+$} $pin -> owner] && [dict exists $spares $owner]} {
+            incr spare_endpoints
+            continue
+        }
         lappend faults "unconstrained endpoint: $pin"
     }
 }
 close $report
+puts "unconstrained endpoints of spare cells: $spare_endpoints"
 
 # Macros
 # Each macro is fixed inside the core, on the manufacturing grid, in an orientation that its
@@ -101,4 +124,4 @@ foreach fault $faults {
 if {[llength $faults]} {
     error "[llength $faults] faults in $::env(CHECK_STAGE)"
 }
-puts "No faults in $::env(CHECK_STAGE)"
+puts "No faults in $::env(CHECK_STAGE)$spare_note"

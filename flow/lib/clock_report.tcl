@@ -91,6 +91,12 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
         continue
     }
+
+    # Spare flops hold SI on a tie and are on no chain.
+    set drive [driver_of $net]
+    if {$drive ne "" && [string match TIE* [[[$drive getInst] getMaster] getName]]} {
+        continue
+    }
     set hold_buffers 0
     set source ""
     while {1} {

@@ -2,6 +2,7 @@
 
 set flow_lib_dir [file dirname [info script]]
 source $::env(FLOW_BLOCK_DIR)/setup.tcl
+source $flow_lib_dir/spares.tcl
 set build_dir $::env(FLOW_BUILD_DIR)
 set_thread_count $::env(FLOW_THREADS)
 
@@ -54,6 +55,9 @@ proc save_stage {stage} {
     global build_dir
     write_db $build_dir/$stage.odb
     write_def $build_dir/$stage.def
+    if {[scan $stage %d] >= 3} {
+        write_spare_table $build_dir/${stage}_spares.txt $stage
+    }
 }
 
 proc merge_gds {stage} {

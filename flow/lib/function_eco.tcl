@@ -133,8 +133,13 @@ puts "patched layout, placed"
 report_corners
 
 # Repair
-# Released cells are held, so repair may only buffer their nets and size the new cells.
+# Released cells are held, so repair may only buffer their nets and size the new cells. The
+# spares are dont_touch already and stay so afterwards.
+set held_before {}
 foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend held_before $inst
+    }
     if {[dict exists $released [$inst getName]]} {
         $inst setDoNotTouch 1
     }
@@ -153,6 +158,9 @@ if {[worst_slack max] < $eco_setup_margin} {
 }
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
+}
+foreach inst $held_before {
+    $inst setDoNotTouch 1
 }
 set touched [release_changed_nets $before]
 global_route -end_incremental

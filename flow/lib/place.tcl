@@ -7,6 +7,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 # Chains are stitched by location, so they follow the first placement.
 source $::env(FLOW_SCAN_STITCH)
+insert_spare_cells
 
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 estimate_parasitics -placement

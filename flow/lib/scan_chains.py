@@ -439,7 +439,7 @@ def clock_name(root):
     return f"{port} inverted" if inverted else port
 
 
-def trace(netlist, graph, count, faults):
+def trace(netlist, graph, count, faults, spares=frozenset()):
     owner = {}
     chains = []
     for index in range(count):
@@ -499,9 +499,10 @@ def trace(netlist, graph, count, faults):
             if root not in CLOCK_PORTS:
                 faults.append(f"chain {chain.index}: flops clocked from {root}")
 
-    # Scan flops on no chain
+    # Scan flops on no chain, but for the free spares, whose clocks are tied until an ECO wires
+    # them in
     left = [inst.name for inst in netlist.instances
-            if SCAN_FLOP.match(base_cell(inst.cell)) and inst.name not in owner]
+            if SCAN_FLOP.match(base_cell(inst.cell)) and inst.name not in owner and inst.name not in spares]
     if left:
         faults.append(f"{len(left)} scan flops are on no chain, {left[0]} first")
     return chains
@@ -543,13 +544,13 @@ def compare_layout(chains, components, pins, faults):
                               f" and {placed[1]} in the layout")
 
 
-def cross_check(netlist_path, chains):
+def cross_check(netlist_path, chains, spares):
     """The scan shift check's own model of the chains: same order, same clocks."""
     model = gatesim.Netlist(netlist_path)
     _files, outputs, _ports = gatesim.cell_models()
     graph = gatesim.Graph(model, outputs, {"fakeram_256x64": {"rd_out"}})
     clocks = {}
-    for root, flops in graph.scan_flops_by_clock().items():
+    for root, flops in graph.scan_flops_by_clock(spares).items():
         for inst in flops:
             clocks[inst.name] = root
     faults = []
@@ -626,13 +627,14 @@ def command_trace(args):
     components, pins, units = read_layout(args.layout)
     report = read_report(args.chains)
     print(f"scan_chains: read {len(netlist.instances)} instances in {time.time() - started:.1f} s")
+    spares = gatesim.spare_names(netlist, args.spares, "scan_chains") if args.spares else set()
 
     faults = []
-    chains = trace(netlist, graph, scan_port_count(netlist), faults)
+    chains = trace(netlist, graph, scan_port_count(netlist), faults, spares)
     compare_report(chains, report, args.chains, faults)
     compare_layout(chains, components, pins, faults)
     if not faults:
-        faults += cross_check(args.netlist, chains)
+        faults += cross_check(args.netlist, chains, spares)
         if not faults:
             print("scan_chains: the scan shift check's chain model has the same flops, order and clocks")
 
@@ -835,7 +837,8 @@ def command_damage(args):
     netlist = Netlist(args.netlist)
     graph = Graph(netlist, read_lef_directions(args.lef))
     faults = []
-    chains = trace(netlist, graph, scan_port_count(netlist), faults)
+    spares = gatesim.spare_names(netlist, args.spares, "scan_chains") if args.spares else set()
+    chains = trace(netlist, graph, scan_port_count(netlist), faults, spares)
     if faults:
         fail(f"the netlist to damage has faults already: {faults[0]}")
     if not os.path.isfile(args.case):
@@ -873,6 +876,13 @@ def command_damage(args):
             following = chain.flops[position][0]
             drops.add(flop.name)
             edits.setdefault(following.name, {})[SCAN_IN_PIN] = expression(flop, SCAN_IN_PIN)
+        elif words[0] == "unstitch" and len(words) == 3:
+            flop, chain, position = flop_at(number, words[1], words[2])
+            if position == len(chain.flops):
+                fail(f"{args.case}:{number}: the last flop of a chain cannot be left out")
+            following = chain.flops[position][0]
+            edits.setdefault(following.name, {})[SCAN_IN_PIN] = expression(flop, SCAN_IN_PIN)
+            edits.setdefault(flop.name, {})[SCAN_IN_PIN] = "1'b0"
         elif words[0] == "reclock" and len(words) == 4 and words[3].isdigit() and int(words[3]) < len(chains):
             flop, _, _ = flop_at(number, words[1], words[2])
             donor = chains[int(words[3])].flops[0][0]
@@ -913,6 +923,7 @@ def main():
     step.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs, for pin directions")
     step.add_argument("--layout", required=True, help="DEF of the same layout, for component names")
     step.add_argument("--chains", required=True, help="chain report of the stitch")
+    step.add_argument("--spares", help="spare table of the layout; its free spare flops are on no chain")
     step.add_argument("--def", dest="def_out", required=True)
     step.add_argument("--table", required=True)
 
@@ -924,6 +935,7 @@ def main():
     step.add_argument("--netlist", required=True)
     step.add_argument("--lef", nargs="+", required=True)
     step.add_argument("--case", required=True)
+    step.add_argument("--spares", help="spare table of the layout")
     step.add_argument("--out", required=True)
 
     args = parser.parse_args()

@@ -205,6 +205,7 @@ if {[info exists column(0)] && [info exists column(1)]} {
         fault [format "the east band is %.2f um, planned %.1f" $band $east_band]
     }
     set sram_west [expr {[tcl::mathfunc::min {*}[lmap entry $column(0) {lindex $entry 1}]] - $halo_x}]
+    set sram_east [expr {[tcl::mathfunc::max {*}[lmap entry $column(1) {lindex $entry 3}]] + $halo_x}]
 } else {
     fault "found [llength $macros] SRAMs, not two columns"
 }
@@ -384,8 +385,8 @@ foreach inst $first_stages {
 
 # Scan flops off the chains
 # Every scan flop is on a chain but the free spare flops, whose clocks are tied until an ECO
-# wires them in. The table of spares comes from the flow, and each of them keeps west of the
-# SRAM columns, out of the halos, the channel and the east band.
+# wires them in. The table of spares comes from the flow, and each of them lies west of the
+# SRAM columns or in the east band, out of the halos and the channel.
 set spares {}
 if {[info exists ::env(CHECK_SPARES)]} {
     set spares [read_spare_table $::env(CHECK_SPARES)]
@@ -406,8 +407,8 @@ dict for {name master} $spares {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
         fault "spare $name of the table is not in the layout as $master"
-    } elseif {[info exists sram_west] && [[$inst getBBox] xMax] > $sram_west} {
-        fault "spare $name lies east of the west SRAM column's halo"
+    } elseif {[info exists sram_west] && [[$inst getBBox] xMax] > $sram_west && [[$inst getBBox] xMin] < $sram_east} {
+        fault "spare $name lies in an SRAM column, its halo or the channel"
     }
 }
 

@@ -98,13 +98,14 @@ set place_density 0.62
 set port_buffer BUFx2_ASAP7_75t_L
 
 # Spare cells
-# A cluster every 24 um or so west of the SRAMs, in the flops' RVT. The kit has no mux, so AO22
-# and an inverter stand in for one. Each TIELO holds at most four inputs.
+# A cluster every 24 um or so west of the SRAMs and down the east band, in the flops' RVT. The
+# kit has no mux, so AO22 and an inverter stand in for one. Each TIELO holds at most eight
+# inputs, which keeps the spares under 2% of the placed cells.
 set spare_prefix spare
 set spare_pitch 24.0
 set spare_vt R
 set spare_mix {SDFHx1 2 INVx1 3 BUFx2 2 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 AO22x1 1 XOR2x1 1 XNOR2x1 1 TIEHIx1 1}
-set spare_tie_loads 4
+set spare_tie_loads 8
 
 # Clock tree
 # LVT buffers only. The skew bound keeps the port registers within 30 ps of the mean arrival,

@@ -69,25 +69,39 @@ proc insert_spare_cells {} {
     set tie_master [$db findMaster TIELOx1_ASAP7_75t_$spare_vt]
 
     # Free area
-    # East of the west SRAM column's halo lie the columns, the channel between them and the east
-    # band, so the clusters take the core west of that line.
-    set sram_edges {}
+    # East of the west SRAM column's halo lie the columns and the channel between them, where no
+    # spare goes, and the east band beyond the east column's halo. The grid covers the core west
+    # of the columns, and one column of clusters runs down the middle of the east band.
+    set sram_west {}
+    set sram_east {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq $sram_master} {
-            lappend sram_edges [[$inst getBBox] xMin]
+            lappend sram_west [[$inst getBBox] xMin]
+            lappend sram_east [[$inst getBBox] xMax]
         }
     }
-    if {[llength $sram_edges] == 0} {
+    if {[llength $sram_west] == 0} {
         error "spares: no $sram_master in the layout"
     }
     set west [$core xMin]
-    set east [expr {[tcl::mathfunc::min {*}$sram_edges] - round($macro_halo_x * $dbu)}]
+    set east [expr {[tcl::mathfunc::min {*}$sram_west] - round($macro_halo_x * $dbu)}]
+    set band_west [expr {[tcl::mathfunc::max {*}$sram_east] + round($macro_halo_x * $dbu)}]
     set south [$core yMin]
     set north [$core yMax]
     set columns [expr {int(ceil(($east - $west) / ($spare_pitch * $dbu)))}]
     set rows [expr {int(ceil(($north - $south) / ($spare_pitch * $dbu)))}]
     set step_x [expr {double($east - $west) / $columns}]
     set step_y [expr {double($north - $south) / $rows}]
+    set grid {}
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            lappend grid [expr {$west + ($column + 0.5) * $step_x}] [expr {$south + ($row + 0.5) * $step_y}] $west $east
+        }
+    }
+    for {set row 0} {$row < $rows} {incr row} {
+        lappend grid [expr {($band_west + [$core xMax]) / 2.0}] [expr {$south + ($row + 0.5) * $step_y}] \
+            $band_west [$core xMax]
+    }
 
     set site [[lindex [$block getRows] 0] getSite]
     set site_width [$site getWidth]
@@ -98,64 +112,63 @@ proc insert_spare_cells {} {
     # Flop clocks are tied low like the other inputs, so that no spare loads the clock tree.
     set spares {}
     set members {}
+    set bounds {}
     set tie_nets {}
     set cluster 0
-    for {set row 0} {$row < $rows} {incr row} {
-        for {set column 0} {$column < $columns} {incr column} {
-            set tag [format "%s_%02d" $spare_prefix $cluster]
-            set sequence {}
-            set tie_count 0
-            set tie_loads $spare_tie_loads
-            foreach {master count} $cluster_masters {
-                set base [string tolower [regsub {_ASAP7_75t_.*$} [$master getName] ""]]
-                for {set k 0} {$k < $count} {incr k} {
-                    set inst [odb::dbInst_create $block $master ${tag}_${base}_$k]
-                    foreach iterm [$inst getITerms] {
-                        set mterm [$iterm getMTerm]
-                        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} {
-                            continue
-                        }
-                        if {$tie_loads == $spare_tie_loads} {
-                            set tie [odb::dbInst_create $block $tie_master ${tag}_tielo_$tie_count]
-                            set tie_net [odb::dbNet_create $block ${tag}_tie_$tie_count]
-                            [$tie findITerm L] connect $tie_net
-                            lappend sequence $tie
-                            lappend tie_nets $tie_net
-                            incr tie_count
-                            set tie_loads 0
-                        }
-                        $iterm connect $tie_net
-                        incr tie_loads
+    foreach {centre_x centre_y area_west area_east} $grid {
+        set tag [format "%s_%02d" $spare_prefix $cluster]
+        set sequence {}
+        set tie_count 0
+        set tie_loads $spare_tie_loads
+        foreach {master count} $cluster_masters {
+            set base [string tolower [regsub {_ASAP7_75t_.*$} [$master getName] ""]]
+            for {set k 0} {$k < $count} {incr k} {
+                set inst [odb::dbInst_create $block $master ${tag}_${base}_$k]
+                foreach iterm [$inst getITerms] {
+                    set mterm [$iterm getMTerm]
+                    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} {
+                        continue
                     }
-                    lappend sequence $inst
+                    if {$tie_loads == $spare_tie_loads} {
+                        set tie [odb::dbInst_create $block $tie_master ${tag}_tielo_$tie_count]
+                        set tie_net [odb::dbNet_create $block ${tag}_tie_$tie_count]
+                        [$tie findITerm L] connect $tie_net
+                        lappend sequence $tie
+                        lappend tie_nets $tie_net
+                        incr tie_count
+                        set tie_loads 0
+                    }
+                    $iterm connect $tie_net
+                    incr tie_loads
                 }
+                lappend sequence $inst
             }
-
-            # Four rows of cells centred on the grid point
-            set total 0
-            foreach inst $sequence {
-                incr total [[$inst getMaster] getWidth]
-            }
-            set limit [expr {$total / 4.0}]
-            set centre_x [expr {$west + ($column + 0.5) * $step_x}]
-            set centre_y [expr {$south + ($row + 0.5) * $step_y}]
-            set x0 [expr {$west + round(($centre_x - $limit / 2 - $west) / $site_width) * $site_width}]
-            set y [expr {$south + round(($centre_y - 2 * $row_height - $south) / $row_height) * $row_height}]
-            set x $x0
-            foreach inst $sequence {
-                set width [[$inst getMaster] getWidth]
-                if {$x > $x0 && $x + $width > $x0 + $limit} {
-                    set x $x0
-                    incr y $row_height
-                }
-                $inst setLocation $x $y
-                $inst setPlacementStatus PLACED
-                incr x $width
-            }
-            lappend spares {*}$sequence
-            dict set members $cluster $sequence
-            incr cluster
         }
+
+        # Four rows of cells centred on the grid point, six in the narrow east band
+        set total 0
+        foreach inst $sequence {
+            incr total [[$inst getMaster] getWidth]
+        }
+        set lanes [expr {$area_west == $west ? 4 : 6}]
+        set limit [expr {$total / double($lanes)}]
+        set x0 [expr {$west + round(($centre_x - $limit / 2 - $west) / $site_width) * $site_width}]
+        set y [expr {$south + round(($centre_y - $lanes / 2 * $row_height - $south) / $row_height) * $row_height}]
+        set x $x0
+        foreach inst $sequence {
+            set width [[$inst getMaster] getWidth]
+            if {$x > $x0 && $x + $width > $x0 + $limit} {
+                set x $x0
+                incr y $row_height
+            }
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr x $width
+        }
+        lappend spares {*}$sequence
+        dict set members $cluster $sequence
+        dict set bounds $cluster [list $area_west $area_east]
+        incr cluster
     }
     global_connect
 
@@ -168,6 +181,12 @@ proc insert_spare_cells {} {
     }
     detailed_placement
     set moved 0
+    set area_of {}
+    dict for {number sequence} $members {
+        foreach inst $sequence {
+            dict set area_of [$inst getName] [dict get $bounds $number]
+        }
+    }
     foreach inst $spares location $wanted {
         lassign $location x y
         lassign [$inst getLocation] new_x new_y
@@ -176,8 +195,9 @@ proc insert_spare_cells {} {
         if {![string match SDFH* [[$inst getMaster] getName]]} {
             $inst setDoNotTouch 1
         }
-        if {[[$inst getBBox] xMax] > $east} {
-            error "spares: [$inst getName] was legalized east of the SRAM keep-out"
+        lassign [dict get $area_of [$inst getName]] area_west area_east
+        if {[[$inst getBBox] xMin] < $area_west || [[$inst getBBox] xMax] > $area_east} {
+            error "spares: [$inst getName] was legalized into an SRAM halo or the channel"
         }
     }
     foreach net $tie_nets {
@@ -243,9 +263,9 @@ proc insert_spare_cells {} {
             incr placed
         }
     }
-    puts [format "spares: %d clusters on a %d x %d grid, %.2f x %.2f um apart, over x %.2f to %.2f um" \
+    puts [format "spares: %d clusters, a %d x %d grid %.2f x %.2f um apart over x %.2f to %.2f um and %d in the east band" \
         $cluster $columns $rows [expr {$step_x / $dbu}] [expr {$step_y / $dbu}] \
-        [expr {double($west) / $dbu}] [expr {double($east) / $dbu}]]
+        [expr {double($west) / $dbu}] [expr {double($east) / $dbu}] $rows]
     puts [format "spares: %d cells (%d a cluster, %d ties), %.1f um2, %.2f%% of %d placed cells" \
         [llength $spares] [expr {[llength $spares] / $cluster}] [llength $tie_nets] $area \
         [expr {100.0 * [llength $spares] / $placed}] $placed]

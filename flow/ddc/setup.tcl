@@ -114,7 +114,11 @@ set spare_tie_loads 8
 # place of a BUFx24 took the tree from 473 to 409 cells and its power by 0.26 mW (run 019).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx8_ASAP7_75t_L
-set clock_max_skew 25
+# At a bound of 25 ps the tree builder either balanced the gated branches against the free
+# tree, with up to 700 cells, or gave up and left the link port registers 38 ps behind the
+# mean at FF, whose hold buffers then cost 12 ps of setup (runs 020 to 022). At 15 ps it
+# balanced the tree in 417 cells, with setup +31.7 ps at SS in the flow (run 023).
+set clock_max_skew 15
 set clock_max_slew 60
 # The SRAM clock leads its earliest launching register by 70 ps at SS, about 45 ps at FF, which
 # meets its 50 ps hold with the flop's clock-to-output. Its inputs keep over 350 ps of setup.
@@ -126,13 +130,14 @@ set hold_margin 5
 
 # Routing
 # Detailed routing starts only from a global route within these slacks. Repair on the routed
-# wires aims past 10 ps, because sign-off read hold up to 0.7 ps worse than the flow on the same
-# wires, and the nets that the repair reroutes lose a little more.
+# wires aims at 6 ps of hold, because sign-off read hold up to 0.7 ps worse than the flow on the
+# same wires, and the nets that the repair reroutes lose a little more. Release 1.1 aimed at
+# 12 ps, which added about 160 hold buffers after routing for no need of the limits.
 set route_layer_adjustment 0.25
 set route_gate_setup 20
 set route_gate_hold 5
 set routed_setup_margin 10
-set routed_hold_margin 12
+set routed_hold_margin 6
 
 # ECO
 # The ECO mends only what the final layout misses by these margins on its own extraction.

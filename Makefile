@@ -16,8 +16,12 @@ SIGNOFF_CONFIG = signoff/ddc.toml
 # Hand-off: layout views and the power reports of idle, one-carrier and full load
 all: views power-ratio
 
-# Checks run on every landing
-ci: model-check ci-signoff flow-ci equiv-ci ci-early floorplan-check-test
+# Checks run on every landing. Sign-off's bench, coverage and mutant checks take most of the
+# time, building the testbench for each, so the layout checks run beside them.
+ci:
+	$(MAKE) -j4 ci-checks
+
+ci-checks: model-check ci-signoff flow-ci equiv-ci ci-early floorplan-check-test
 
 model-check: vectors-check
 	$(PYTHON_EXE) model/gen_sincos_table.py --check
@@ -48,4 +52,4 @@ signoff-runs:
 
 own-checks: scan-shift reset-x vt-mix power-ratio scan-shift-bad reset-x-bad views-check-bad scan-chains-bad
 
-.PHONY: all ci model-check ci-signoff ci-early signoff signoff-runs own-checks
+.PHONY: all ci ci-checks model-check ci-signoff ci-early signoff signoff-runs own-checks

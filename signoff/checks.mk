@@ -105,8 +105,17 @@ power-ratio: $(foreach run,$(power_runs),$(POWER_DIR)/$(run).power)
 	$(CHECK_PYTHON) signoff/power_ratio.py check --out $(POWER_DIR) --results $(DFT_DIR)/power_ratio.txt \
 		--netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF)
 
+# Full-load power by group and by unit, on the same layout and activity as power-ratio
+power-breakdown: $(POWER_DIR)/workload.saif $(FINAL_DEF) $(FINAL_SPEF) $(POWER_SDC) flow/lib/power_breakdown.tcl
+	$(call dft_need,PNR_RUN)
+	POWER_DEF=$(FINAL_DEF) POWER_SPEF=$(FINAL_SPEF) POWER_SDC=$(POWER_SDC) POWER_ACTIVITY=$< \
+		POWER_SCOPE=ddc_tb/dut POWER_BREAKDOWN=$(POWER_DIR)/workload.breakdown timeout $(POWER_TIMEOUT) \
+		$(PNR_RUN) flow/lib/power_breakdown.tcl > $(POWER_DIR)/workload.breakdown.log 2>&1 \
+		|| { tail -n 20 $(POWER_DIR)/workload.breakdown.log; exit 1; }
+	cat $(POWER_DIR)/workload.breakdown
+
 .SECONDARY: $(foreach run,$(power_runs),$(POWER_DIR)/$(run).saif)
 
 dft-checks: scan-shift scan-shift-bad reset-x reset-x-bad vt-mix power-ratio
 
-.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad vt-mix power-ratio dft-checks
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad vt-mix power-ratio power-breakdown dft-checks

@@ -86,7 +86,7 @@ $(FLOW_BUILD)/5_groute.md5: $(FLOW_BUILD)/4_cts.odb $(FLOW_LIB)/groute.tcl $(STA
 $(FLOW_BUILD)/5_groute.odb $(FLOW_BUILD)/5_groute.def &: $(FLOW_BUILD)/5_groute.md5
 	$(call run_stage,groute)
 
-$(FLOW_BUILD)/5_route.md5: $(FLOW_BUILD)/5_groute.odb $(FLOW_LIB)/route.tcl $(STAGE_COMMON) FORCE
+$(FLOW_BUILD)/5_route.md5: $(FLOW_BUILD)/5_groute.odb $(FLOW_LIB)/route.tcl $(FLOW_LIB)/power_recovery.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(PNR_RUN))
 $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.def &: $(FLOW_BUILD)/5_route.md5
 	$(call run_stage,route)

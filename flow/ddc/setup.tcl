@@ -139,6 +139,11 @@ set route_gate_hold 5
 set routed_setup_margin 10
 set routed_hold_margin 6
 
+# Power recovery
+# After routing, downsizing and the swap to RVT take setup slack down to this margin at SS and
+# no further, and never take a slack that is already below it.
+set recovery_setup_margin 27
+
 # ECO
 # The ECO mends only what the final layout misses by these margins on its own extraction.
 set eco_setup_margin 5

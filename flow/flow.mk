@@ -261,11 +261,13 @@ clock-report:
 flow-early: $(FLOW_BUILD)/3_place.def
 	signoff run signoff/$(FLOW_BLOCK).toml --early $(FLOW_BUILD)/3_place.def --out $(BUILD)/signoff/$(FLOW_BLOCK).early
 
-# Layout picture of the last stage built, 600 pixels wide, with its colours reduced to keep the
-# file small enough for the README
+# Layout picture of the last stage built, 600 pixels wide, with the spare cells highlighted and
+# its colours reduced to keep the file small enough for the README. Highlighting needs the GUI,
+# which runs offscreen.
 flow-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(lastword $(sort $(wildcard $(FLOW_BUILD)/[0-9]_*.def))) \
-	    PICTURE_PNG=$(FLOW_BUILD)/layout.png openroad -exit $(FLOW_LIB)/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
+	    PICTURE_PNG=$(FLOW_BUILD)/layout.png PICTURE_CELLS='spare_*' \
+	    openroad -gui -exit $(FLOW_LIB)/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
 	convert $(FLOW_BUILD)/layout.png -colors 64 $(FLOW_BUILD)/layout.png
 
 .PHONY: FORCE synth floorplan pdn place cts groute route finish eco views view-files flow-check floorplan-check flow-ci \

@@ -50,6 +50,7 @@ signoff: eco views
 signoff-runs:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ddc
 
-own-checks: scan-shift reset-x vt-mix power-ratio scan-shift-bad reset-x-bad views-check-bad scan-chains-bad
+own-checks: scan-shift reset-x vt-mix power-ratio scan-shift-bad reset-x-bad views-check-bad scan-chains-bad \
+        floorplan-check-test equiv-ci-bad
 
 .PHONY: all ci ci-checks model-check ci-signoff ci-early signoff signoff-runs own-checks

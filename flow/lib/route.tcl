@@ -16,18 +16,12 @@ report_corners
 # smaller, and hold is repaired last, since smaller cells move hold a little either way.
 # Changed cells are legalized with the rest held in place, and only the nets that they touch
 # are routed again.
-# Recovery is judged with scan_en and test_mode held low, as in functional mode. With them
-# free, the timer takes other arcs through the halfbands' coefficient logic and read setup up
-# to 12 ps better than functional mode, so recovery took functional setup to +13 ps (run 024).
-# Recovery makes cells slower, which only adds hold on the scan paths that this leaves untimed.
 source $flow_lib_dir/power_recovery.tcl
 set before [layout_cells]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $routed_setup_margin
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 recover_downsize -setup_margin $recovery_setup_margin -hold_margin $routed_hold_margin
-unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $routed_hold_margin {*}$pnr_options(routed_hold)
 set touched [release_changed_nets $before]
 global_route -end_incremental
@@ -40,9 +34,7 @@ report_corners
 # Threshold swap by slack
 # LVT and SLVT cells go to RVT of the same footprint where every corner keeps its margins, so
 # no cell moves and no wire changes. The clock network, hold buffers and spares stay as they are.
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 recover_vt_swap -setup_margin $recovery_setup_margin -hold_margin $routed_hold_margin
-unset_case_analysis [get_ports {scan_en test_mode}]
 report_corners
 report_design_area
 

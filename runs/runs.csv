@@ -11,3 +11,16 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 010,2026-12-25,37e1796,7_eco,25.9,0.0,10.4,0,0,9231.7,57328,release 1.0 from a fresh clone with an empty build folder: SIGNOFF PASS with --release (record 17 of 17); views check 36 of 36 figures within 0.5 ps; own checks and their damaged twins as they must be
 011,2026-12-26,333fafc,8_eco,25.9,0.0,10.4,0,0,9245.8,57459,release 1.1 ECO recorded with signoff run signoff/ddc_eco.toml --record in the working build: SIGNOFF PASS (30 passed); cells_added 139 removed 8 resized 0 moved 0 nets_rerouted 348; setup +30.5 ps (SS) hold +9.1 ps (FF); 3 of 3 planted faults caught
 012,2026-12-26,2e08e34,8_eco,25.9,0.0,10.4,0,0,9245.8,57459,release 1.1 from a fresh clone with an empty build folder (make signoff RELEASE=1): SIGNOFF PASS with --release on ddc (30 passed) and ddc_eco (31 passed; record 17 of 17; frozen and goals: 139 cells added 0 moved); own checks on both layouts and their damaged twins as they must be; 79 minutes
+013,2026-12-26,9c43c59,7_eco,29.4,0.0,11.7,0,0,9312.0,58013,first layout of the folded sources with the release 1.0 flow; read for hold buffers by class (2602: 2091 on scan hops and 270 on SRAM inputs); 28.26 mW at full load at TT
+014,2026-12-26,uncommitted,7_eco,30.2,0.0,12.0,0,0,9224.0,56646,scan chains stitched by clock gate and leaf: gate crossings 2792 to 92 and scan-hop hold buffers 2091 to 251
+015,2026-12-26,uncommitted,7_eco,22.8,0.0,11.9,0,0,9219.1,56555,SRAM clock led 70 ps at SS against its earliest register: SRAM-input hold buffers 429 to 62; the tree builder made 621 tree cells
+016,2026-12-26,uncommitted,7_eco,30.1,0.0,11.9,0,0,9224.0,56410,sink clusters of 32 within 50 um: 709 tree cells and 28.79 mW; not kept
+017,2026-12-26,uncommitted,7_eco,25.1,0.0,11.9,0,0,9186.8,56515,tree root cell BUFx12: 382 tree cells and 28.20 mW
+018,2026-12-26,uncommitted,7_eco,32.7,0.0,12.0,0,0,9168.4,56210,root BUFx12 without BUFx16f: 391 tree cells and 28.15 mW
+019,2026-12-26,ea6965d,7_eco,31.9,0.0,11.1,0,0,9133.9,55823,root BUFx8: 409 tree cells, 536 hold buffers and 27.90 mW; kept
+020,2026-12-26,uncommitted,7_eco,32.2,0.0,11.9,0,0,9304.5,57535,1215 spare cells (ties of four) with the east band column: the tree builder balanced the tree in 690 cells; 28.83 mW; spares over 2%
+021,2026-12-26,uncommitted,7_eco,17.5,0.0,11.5,0,0,9281.4,57463,990 spare cells (ties of eight): at skew bounds of 25 32 40 and 50 ps the tree builder left 374 cells and the link port registers 38 ps behind the mean at FF; five hold buffers on every link bit; 28.09 mW
+022,2026-12-26,uncommitted,7_eco,17.5,0.0,7.4,0,0,9269.8,57304,as 021 with routed hold repair aimed at 6 ps: one hold buffer after routing in place of about 160
+023,2026-12-26,uncommitted,7_eco,31.5,0.0,6.9,0,0,9261.0,56829,skew bound 15 ps: balanced tree of 417 cells; 449 hold buffers; 28.36 mW on run 013's activity
+024,2026-12-26,0da8b7d,7_eco,24.4,0.0,7.1,0,0,9195.5,56828,power recovery after routing (2957 and 912 cells downsized and 8832 swapped to RVT); 27.75 mW at full load on its own activity; recorded by make signoff RECORD=1 in the working build: SIGNOFF PASS (29 passed) with setup +27.2 ps (SS) and hold +7.0 ps (FF); own checks and damaged twins as they must be; 63 minutes
+025,2026-12-26,cd9f67c,7_eco,6.0,0.0,7.2,0,0,9195.6,56828,recovery judged with scan_en and test_mode held low: the flow's constraints then read setup at +6.0 ps; reverted

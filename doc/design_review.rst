@@ -325,15 +325,18 @@ against the project's files and the plan was corrected.
        placed-layout check skip exactly the instances in it, with the
        reason. A damaged twin in which one functional flop is left out of
        its chain still fails.
-     - ``scan-shift``, ``scan-chains`` and the placed-layout check with
-       spares in, and their damaged twins.
+     - ``scan-shift``, ``scan-chains``, ``flow-check`` and
+       ``floorplan-check`` with 990 spares in, and the damaged twins of the
+       scan shift and chain trace, which leave one functional flop of chain
+       4 unstitched and must fail.
    * - The three SATURATED planted faults patch files under the ECO's build
        copy, not ``rtl/``, so in the main configuration they patch nothing
        and the faults check fails.
      - serious
      - The three patches are rewritten against ``rtl/`` in the first landing,
        and each is seen caught before the release run.
-     - Sign-off's faults check, 17 of 17.
+     - Sign-off's faults check, 17 of 17, first in a run of its own on the
+       folded sources and then in the release run.
    * - Release goals as sign-off bars. A power cut that misses 5% after
        three attempts would leave 1.2 open, and so never signed off with
        ``--release``, although every limit of the specification holds.
@@ -350,3 +353,10 @@ against the project's files and the plan was corrected.
        ``make`` (layout, views and own checks), and that its sign-off is its
        recorded run.
      - None needed beyond the README.
+
+The reviewer also noted that a change of the clock tree's buffers after hold repair can move
+arrivals by about 10 ps on branches where the worst hold already sits, so the release makes
+its clock-tree changes in the tree stage, before any hold repair, and its power recovery
+leaves the clock network alone. The release 1.1 testbench also moves its longer build time
+onto the main configuration, so CI now runs its layout checks beside sign-off's testbench
+checks.

@@ -7,8 +7,50 @@ each RFIC link. Both instances use the same GDS and views, and nothing in them d
 on the instance. This note says what the chip integrator needs beyond the ports and
 registers (Riverview DDC: ports and registers) and the plan (Riverview DDC: the plan).
 Every figure here names the run that gave it. The runs are listed in ``runs/runs.csv``
-with their commits. The release runs are run 010 (release 1.0) and run 012 (release
-1.1).
+with their commits. The release runs are run 010 (release 1.0), run 012 (release 1.1)
+and run 026 (release 1.2).
+
+What changed in release 1.2
+===========================
+
+Release 1.2 is a new layout of the release 1.1 function, made by the release 1.1 sources
+with the ECO folded in and a flow that stitches the scan chains by clock branch, leads the
+SRAM clocks further, recovers power after routing and adds spare cells. For the chip:
+
+- Ports, pin places and layers, outline, supply straps, orientations, clocks, modes and port
+  budgets are those of release 1.1. The LEF is the same abstract.
+- The register map is unchanged and ID still reads 0x0DDC0204, so software cannot tell a 1.2
+  block from a 1.1 one (Riverview DDC: ports and registers, Register map). The scan chains
+  tell them apart: the clk_dsp chains are 1,634 or 1,635 flops long again (table below).
+- Every cell is placed afresh, so the GDS, netlist, SPEF, timing models and scan DEF and
+  table are all new, and patterns must be generated from the release 1.2 scan DEF and table.
+- The block now carries 990 spare cells for metal-only ECOs, listed in ``ddc_spares.txt``
+  (see Spare cells below). They hold no signal and draw only leakage.
+- Timing inside the block is closed with setup +27.2 ps at SS and hold +7.0 ps at FF and
+  +22.0 ps at SS (sign-off, run 026); release 1.1 had +30.5, +9.1 and +22.7 ps. The mean
+  clk_dsp insertion is longer, 149.6 to 252.2 ps at SS against the views (the tree is
+  balanced with a tighter skew bound), and the views check passes as before.
+- Full-load standard-cell power at TT is 27.75 mW (28.34 in release 1.1), and idle and
+  partial-load power are 10.2% and 22.2% of it (9.2% and 21.3%), from the testbench's runs
+  on the release netlist (``make power-ratio``, run 026). The balanced clock tree draws more
+  at idle, which raises the idle figure by 0.23 mW.
+
+Figures in the sections below that name run 010 or run 012 are those of releases 1.0 and
+1.1 and were not measured again; release 1.2's are given here and in the README. The scan
+chains of release 1.2:
+
+======= ========= ======== =================== ===========
+ Chain   Clock     Length   scan_out polarity   Inverters
+======= ========= ======== =================== ===========
+ 0       clk_dsp   1634     same                28
+ 1       clk_dsp   1635     inverted            22
+ 2       clk_dsp   1635     inverted            20
+ 3       clk_dsp   1635     inverted            20
+ 4       clk_dsp   1635     inverted            28
+ 5       clk_dsp   1635     inverted            20
+ 6       clk_dsp   1635     inverted            52
+ 7       pclk      88       same                4
+======= ========= ======== =================== ===========
 
 What changed in release 1.1
 ===========================
@@ -38,9 +80,8 @@ block with a few more cells:
 - ID reads 0x0DDC0204, so software can tell the releases apart by REVISION (bits
   15:8, 1 in release 1.0 and 2 in release 1.1).
 
-``make eco-views`` writes the release 1.1 hand-off set to ``build/eco/views`` and reads
-it back in the same way as release 1.0's, and ``make views`` still writes release 1.0's
-to ``build/views``. The scan chains of release 1.1:
+At release 1.1 ``make eco-views`` wrote the release 1.1 hand-off set to
+``build/eco/views`` and read it back in the same way as release 1.0's (commit 2e08e34). The scan chains of release 1.1:
 
 ======= ========= ======== =================== ===========
  Chain   Clock     Length   scan_out polarity   Inverters
@@ -54,6 +95,38 @@ to ``build/views``. The scan chains of release 1.1:
  6       clk_dsp   1634     same                24
  7       pclk      88       same                0
 ======= ========= ======== =================== ===========
+
+Spare cells
+===========
+
+The block holds 990 free spare cells for metal-only ECOs, in 45 clusters of one mix: 36 on a
+grid over the standard-cell area west of the SRAMs, no point of which is more than 14.7 um
+from a cluster, and nine down the east band beside the AXI port registers. The channel
+between the SRAM columns and the halos hold none, so a point there can be up to 32.6 um
+from a cluster. Each cluster has two scan flops (``SDFHx1``), three inverters, two buffers,
+two each of NAND2 and NOR2, one each of AOI22, OAI22, AO22 (a mux with one of the
+inverters), XOR2 and XNOR2, a TIEHI, and five TIELO cells that hold the inputs. All are RVT.
+
+``ddc_spares.txt`` lists the free spares of the delivered layout, one a line:
+
+==================== =================================================== =========================
+ Column               Contents                                            Example
+==================== =================================================== =========================
+ ``instance``         instance name in the netlist and DEF                ``spare_07_nand2x1_1``
+ ``master``           cell                                                ``NAND2x1_ASAP7_75t_R``
+ ``x``, ``y``         lower-left corner of the cell in um, die origin     ``66.960 36.450``
+==================== =================================================== =========================
+
+The first line says that the table is generated and by which script. Lines that start with
+``#`` are comments.
+
+For a metal-only ECO, pick the free spares nearest the logic to be changed, clear their
+dont_touch, disconnect the inputs that the fix needs from their tie net and connect them and
+the output to the functional nets. The base layers stay as they are. A spare flop also needs
+its CLK taken off the tie and put on the clock leaf net of a nearby functional flop, and its
+SI and SE tied or stitched as the test plan wants. A fix in the channel takes spares from the
+nearest cluster, so its timing must be checked with the extra wire. After the ECO the
+block's flow writes the table again, and the spares that were used drop out of it.
 
 Views
 =====
@@ -76,6 +149,7 @@ reads it back (see Reading the views back below).
  ``ddc_shift.sdc``          scan shift constraints of the block
  ``ddc_scan.def``           scan chains as a DEF SCANCHAINS section
  ``ddc_scan_chains.txt``    scan chains in shift order, with the inversion at each flop
+ ``ddc_spares.txt``         free spare cells for metal-only ECOs (Spare cells above)
  ``views_check.rst``        the read-back comparison below
 ========================== ===========================================================
 

@@ -14,14 +14,14 @@ Hold buffers
 
 Run 013 has 2,602 hold buffers, 4.5% of its placed cells.
 
-===================== ========== ============ ===== =====
- Class                 Clock tree   Global route  Route  Total
-===================== ========== ============ ===== =====
- scan SI hop           913          945          233    2,091
- SRAM input            220          50           0      270
- slot buffer FIFO word 2            2            0      4
- other functional      70           164          3      237
-===================== ========== ============ ===== =====
+====================== =========== ============= ====== ======
+ Class                  Clock tree  Global route  Route  Total
+====================== =========== ============= ====== ======
+ scan SI hop            913         945           233    2,091
+ SRAM input             220         50            0      270
+ slot buffer FIFO word  2           2             0      4
+ other functional       70          164           3      237
+====================== =========== ============= ====== ======
 
 Scan hops
 ---------
@@ -30,14 +30,14 @@ The stitch snaked seven columns by location, so a chain crossed from one clock g
 branch to another's wherever two such branches touched. We classed each of the 11,532
 hops by the clock leaf and clock gate of its two flops, in shift mode at FF:
 
-============================== ====== ============ =============== ===============
- Hop                            Hops   Hold buffers Capture trails  By (mean)
-============================== ====== ============ =============== ===============
- same clock leaf                7,482  94           3,696           0.2 ps
- same clock gate, other leaf    1,250  77           628             0.9 ps
- different clock gates          2,792  1,903        1,386           5.4 ps
- from a scan_in port            8      17           0               0 ps
-============================== ====== ============ =============== ===============
+============================ ====== ============= =============== ==========
+ Hop                          Hops   Hold buffers  Capture trails  By (mean)
+============================ ====== ============= =============== ==========
+ same clock leaf              7,482  94            3,696           0.2 ps
+ same clock gate, other leaf  1,250  77            628             0.9 ps
+ different clock gates        2,792  1,903         1,386           5.4 ps
+ from a scan_in port          8      17            0               0 ps
+============================ ====== ============= =============== ==========
 
 A quarter of the hops crossed clock gates, and they carried 91% of the scan-hop hold
 buffers. The hops with most buffers show why. The leaves behind a clock gate trail the
@@ -45,16 +45,16 @@ ungated tree's leaves by 10 to 15 ps at FF, because the gate and the buffer afte
 a stage that the tree builder balances only coarsely, and the CIC's comb branch trails
 its integrator branch by about 13 ps:
 
-=========== ============= ============= ======= ===============================================
- Buffers     Launch clock  Capture clock  Skew    Hop (launch gate to capture gate)
-=========== ============= ============= ======= ===============================================
- 3           133.2 ps      146.9 ps       13.7 ps carrier 1 ``u_cic.integrator4_q[8]`` to
-                                                  ``history1_q[8]`` (integrator gate to comb gate)
- 3           125.9 ps      141.1 ps       15.2 ps carrier 0 ``enable_q`` (ungated) to carrier 1
-                                                  ``u_hb1.odd_q[3][5]`` (odd gate)
- 3           135.6 ps      142.5 ps       6.9 ps  carrier 0 ``u_hb1.low_i[0]`` to ``presum_i[1]``
-                                                  (product gate to presum gate)
-=========== ============= ============= ======= ===============================================
+======== ============= ============== ======== =================================================
+ Buffers  Launch clock  Capture clock  Skew     Hop (launch gate to capture gate)
+======== ============= ============== ======== =================================================
+ 3        133.2 ps      146.9 ps       13.7 ps  carrier 1 ``u_cic.integrator4_q[8]`` to
+                                                ``history1_q[8]`` (integrator gate to comb gate)
+ 3        125.9 ps      141.1 ps       15.2 ps  carrier 0 ``enable_q`` (ungated) to carrier 1
+                                                ``u_hb1.odd_q[3][5]`` (odd gate)
+ 3        135.6 ps      142.5 ps       6.9 ps   carrier 0 ``u_hb1.low_i[0]`` to ``presum_i[1]``
+                                                (product gate to presum gate)
+======== ============= ============== ======== =================================================
 
 A scan flop's clock-to-QN at FF is about 40 ps and the SI hold need, with the 8 ps
 uncertainty and the repair's 12 ps aim, leaves little room for any trailing capture.
@@ -67,14 +67,14 @@ the mean of its launching registers by 30 ps, with the arrivals taken at SS. At 
 lead was about 20 ps against the mean and only 7 to 12 ps against the earliest launching
 register, which is the one that sets hold:
 
-=========================== ========= =============== ================= ============ =============
- SRAM (carrier, bank)        Clock     Launch (mean)   Launch (earliest) Hold WNS     Setup WNS (SS)
-=========================== ========= =============== ================= ============ =============
- 0, 0                        117.1 ps  136.9 ps        124.6 ps          13.5 ps      482.4 ps
- 1, 1                        122.1 ps  137.9 ps        124.2 ps          16.4 ps      497.9 ps
- 2, 0                        109.5 ps  138.2 ps        127.2 ps          12.9 ps      458.4 ps
- 3, 0                        114.4 ps  133.4 ps        123.6 ps          14.9 ps      465.5 ps
-=========================== ========= =============== ================= ============ =============
+===================== ========= ============== ================== ========= ===============
+ SRAM (carrier, bank)  Clock     Launch (mean)  Launch (earliest)  Hold WNS  Setup WNS (SS)
+===================== ========= ============== ================== ========= ===============
+ 0, 0                  117.1 ps  136.9 ps       124.6 ps           13.5 ps   482.4 ps
+ 1, 1                  122.1 ps  137.9 ps       124.2 ps           16.4 ps   497.9 ps
+ 2, 0                  109.5 ps  138.2 ps       127.2 ps           12.9 ps   458.4 ps
+ 3, 0                  114.4 ps  133.4 ps       123.6 ps           14.9 ps   465.5 ps
+===================== ========= ============== ================== ========= ===============
 
 The SRAM's hold arc is 50 ps in its typical-only view, derated here by 10%, so these
 figures are estimates. The worst hold path, from carrier 2's pairing register
@@ -100,19 +100,19 @@ Power
 Full-load power at TT, by group and by unit, from the workload's activity on run 013's
 netlist (``make power-breakdown``):
 
-================================== ======= ========= ======
- Group                              Cells   Power     Share
-================================== ======= ========= ======
- clock buffers and inverters        473     3.248 mW  11.5%
- clock gates                        100     0.185 mW  0.7%
- registers, clock pin               11,532  6.144 mW  21.7%
- registers, data and output         11,532  5.173 mW  18.3%
- combinational logic                40,517  11.690 mW 41.4%
- hold buffers                       2,602   0.275 mW  1.0%
- repair and port buffers            2,789   1.544 mW  5.5%
- standard cells                             28.259 mW
- SRAMs (apart, an estimate)         8       2.301 mW
-================================== ======= ========= ======
+============================ ======= ========== ======
+ Group                        Cells   Power      Share
+============================ ======= ========== ======
+ clock buffers and inverters  473     3.248 mW   11.5%
+ clock gates                  100     0.185 mW   0.7%
+ registers, clock pin         11,532  6.144 mW   21.7%
+ registers, data and output   11,532  5.173 mW   18.3%
+ combinational logic          40,517  11.690 mW  41.4%
+ hold buffers                 2,602   0.275 mW   1.0%
+ repair and port buffers      2,789   1.544 mW   5.5%
+ standard cells                       28.259 mW
+ SRAMs (apart, an estimate)   8       2.301 mW
+============================ ======= ========== ======
 
 The clock nets that the clock buffers and gates drive take 2.162 mW of switching power,
 most of the clock group. By unit, the two halfband filters take 44% (HB2 6.315 mW, HB1

@@ -1,6 +1,6 @@
-=====================================================================
+========================================================================
 Runs 014 to 019: scan stitch by clock branch, SRAM clock lead, tree root
-=====================================================================
+========================================================================
 
 These runs put the reading of run 013 into the flow, one change at a time, on the same
 netlist and 8 threads. Power is at TT on run 013's workload activity (``make
@@ -48,17 +48,17 @@ SS fell to +22.8 ps. Every clock gate's branch starts with the tree's root cell,
 which drives two or three leaf buffers there. We tried the cluster settings and the root
 cell:
 
-===== ======================================= ======== ============ ========= ======== ===========
- Run   Tree settings                           Tree     Latency      Setup SS  Hold     Full load
-                                                cells    (ps, SS)     (ps)      buffers  (mW)
-===== ======================================= ======== ============ ========= ======== ===========
- 013   release 1.0 (root BUFx24)               473      207 to 245   +29.4     2,602    28.26
- 015   the same, after the stitch              621      255 to 272   +22.8     887      not read
- 016   clusters of 32 sinks within 50 um       709      278 to 299   +30.1     not read 28.79
- 017   root BUFx12                             382      215 to 251   +25.1     not read 28.20
- 018   root BUFx12, no BUFx16f                 391      251 to 268   +32.7     792      28.15
- 019   root BUFx8                              409      227 to 259   +31.9     536      27.90
-===== ======================================= ======== ============ ========= ======== ===========
+==== ================================== ====== =========== ========= ========= ==========
+ Run  Tree settings                      Tree   Latency     Setup SS  Hold      Full load
+                                         cells  (ps, SS)    (ps)      buffers   (mW)
+==== ================================== ====== =========== ========= ========= ==========
+ 013  release 1.0 (root BUFx24)          473    207 to 245  +29.4     2,602     28.26
+ 015  the same, after the stitch         621    255 to 272  +22.8     887       not read
+ 016  clusters of 32 sinks within 50 um  709    278 to 299  +30.1     not read  28.79
+ 017  root BUFx12                        382    215 to 251  +25.1     not read  28.20
+ 018  root BUFx12, no BUFx16f            391    251 to 268  +32.7     792       28.15
+ 019  root BUFx8                         409    227 to 259  +31.9     536       27.90
+==== ================================== ====== =========== ========= ========= ==========
 
 Run 019 is kept: the tree draws 2.99 mW in place of 3.25, the hold buffers fall to 536
 (230 on scan hops, none on SRAM inputs), and setup at SS is +31.9 ps on the flow's

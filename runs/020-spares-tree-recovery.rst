@@ -1,6 +1,6 @@
-=================================================================
+===================================================================
 Runs 020 to 024: spare cells, the tree's skew bound, power recovery
-=================================================================
+===================================================================
 
 These runs added the spare cells and the power recovery to the flow of run 019, and found
 that the tree builder's behaviour at a 25 ps skew bound depends on the placement. All of

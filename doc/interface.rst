@@ -67,14 +67,16 @@ Carrier c (0 to 3) has its registers at 0x100 + 0x20 * c.
  +0x0C      RELEASE_OFFSET    dsp     0x10        RW: 14:0 cycles, at least 4, held
  +0x10      SLOT_PERIOD       dsp     0x1000      RW: 14:0 cycles, at least 1,024
  +0x14      STATUS            dsp     0x0         W1C: 0 OVERFLOW, 1 LATE, 2 MISSED,
-                                                  3 SATURATED (from release 1.1)
+                                                  3 SATURATED (from release 1.1,
+                                                  rule of 1.3 below)
 ========== ================= ======= =========== ========================================
 
-ID reads 0x0DDC0104 in release 1.0 and 0x0DDC0204 from release 1.1. Bits
-31:16 are the block code 0x0DDC, bits 15:8 the REVISION (1 for release 1.0,
-2 from release 1.1) and bits 7:0 the number of carriers, 4. Software tells a
-1.1 block from a 1.0 one by REVISION, and the older reading of bits 31:8 as
-the block code 0x0DDC01 holds for release 1.0 only.
+ID reads 0x0DDC0104 in release 1.0, 0x0DDC0204 in releases 1.1 and 1.2, and
+0x0DDC0304 from release 1.3. Bits 31:16 are the block code 0x0DDC, bits 15:8
+the REVISION (1 for release 1.0, 2 for 1.1 and 1.2, 3 from release 1.3) and
+bits 7:0 the number of carriers, 4. Software tells the releases apart by
+REVISION, and the older reading of bits 31:8 as the block code 0x0DDC01 holds
+for release 1.0 only. From 1.2 to 1.3 only bit 8 of the ID changes.
 
 REVISION counts revisions of the register map, not layouts. Release 1.2 is a
 new layout of the release 1.1 function with the same register map, so it
@@ -96,6 +98,22 @@ disabled or during the clear after an enable, never set it. The bit is set 2
 clk_dsp cycles after the sample reaches the slot buffer, is sticky, is cleared
 by writing 1 to bit 3, and is 0 after a clk_dsp reset. In release 1.0 bit 3
 reads 0 and ignores writes.
+
+From release 1.3, a clipped sample that OVERFLOW drops as the second sample of
+a pair sets OVERFLOW alone, not SATURATED. That sample reaches the slot buffer
+in the cycle that decides the drop, so both bits are known together and the
+2-cycle timing stays. The first sample of a dropped pair was taken into the
+pairing register some cycles earlier, before its loss could be known, so a
+clipped first sample still sets SATURATED 2 cycles after it arrived, and the
+pair's drop then sets OVERFLOW. In releases 1.1 and 1.2 a clipped second
+sample of a dropped pair sets both bits. The 1.3 rule counts a sample as
+delivered at the moment it is taken, which is exact for the second sample and
+can overstate the first by one sample per dropped pair.
+
+For example, with the write bank full, carrier 0 takes a clipped sample as the
+first of a pair in cycle t and an unclipped one as the second in cycle t + 2.
+SATURATED is set at t + 2 and OVERFLOW at t + 4. If instead the second sample
+is the clipped one and the first is not, only OVERFLOW is set, at t + 4.
 
 DSP_IN_RESET is the clk_dsp reset pin as seen live through its 2-stage
 synchronizer on pclk. It reads 0 within 2 pclk cycles after ``dsp_rst_n``
@@ -164,6 +182,20 @@ other. They can meet the hardware in these places, with these outcomes:
  STATUS write of 1 to bit 3 in the     The bit is cleared; the discarded sample
  cycle a discarded clipped sample      sets nothing (from release 1.1).
  would have set it
+ Clipped second sample of a pair that  OVERFLOW is set and SATURATED is unchanged
+ OVERFLOW drops                        (from release 1.3; 1.1 and 1.2 set both).
+ Clipped first sample of a pair that   SATURATED is set 2 cycles after the sample
+ OVERFLOW drops                        arrives, and OVERFLOW when the second
+                                       arrives (every release from 1.1).
+ STATUS write of 1 to bit 3 in the     Bit 3 is cleared and OVERFLOW is set
+ cycle a clipped second sample of a    (from release 1.3).
+ dropped pair would have set it
+ STATUS write of 1 to bit 0 in the     OVERFLOW stays set and SATURATED is
+ cycle a clipped second sample of a    unchanged (from release 1.3).
+ dropped pair sets OVERFLOW
+ STATUS write of 1 to bit 3 in the     The bit stays set, as for any clipped
+ cycle a clipped first sample of a     sample that is taken.
+ dropped pair sets it
  CTRL write of 0 while a released      The slot is sent to its TLAST beat. The
  slot is being sent                    front end stops at once.
  CTRL write of 1 while the previous    The front end clears and restarts. The read

@@ -181,6 +181,13 @@ The output is ``sat16(round_half_even(A2 / 2**19))``, where sat16 clips to
 -32768 and 32767. Half-even means that a value exactly half way goes to the
 even integer.
 
+A clip sets the carrier's SATURATED bit when the slot buffer takes the sample
+(from release 1.1). From release 1.3 the slot buffer's saturation event is
+masked by its overflow event of the same cycle, so the clipped second sample
+of a pair that OVERFLOW drops sets OVERFLOW alone. The pair's first sample
+was taken earlier and still counts. The mask adds no register and keeps the
+2-cycle set.
+
 Rates
 -----
 
@@ -316,8 +323,9 @@ from release 1.1.
 - MISSED: a strobe cancels the first release point of the previous sequence
   before it happened. A deferred first point counts as having happened.
 - SATURATED (from release 1.1): sat16 clips I or Q of a sample that the slot
-  buffer takes. Discarded samples do not count. The ports and registers
-  document gives the exact rule.
+  buffer takes. Discarded samples do not count, and from release 1.3 neither
+  does the second sample of a pair that OVERFLOW drops. The ports and
+  registers document gives the exact rule.
 
 If an event sets a bit in the same cycle as a write of 1 clears it, the bit
 stays set.

@@ -93,7 +93,8 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/files.f $(wildcard tb/*.sv tb/*.svh)
 		|| { tail -n 20 $(POWER_DIR)/$*.sim.log; echo "the $* run did not finish"; exit 1; }
 	mv $@.part $@
 
-$(POWER_DIR)/%.power: $(POWER_DIR)/%.saif $(FINAL_DEF) $(FINAL_SPEF) $(POWER_SDC) signoff/power_report.tcl
+$(POWER_DIR)/%.power: $(POWER_DIR)/%.saif $(FINAL_DEF) $(FINAL_SPEF) $(POWER_SDC) signoff/power_report.tcl \
+        signoff/power_setup.tcl
 	$(call dft_need,PNR_RUN)
 	POWER_DEF=$(FINAL_DEF) POWER_SPEF=$(FINAL_SPEF) POWER_SDC=$(POWER_SDC) POWER_ACTIVITY=$< \
 		POWER_SCOPE=ddc_tb/dut POWER_REPORT=$@.part timeout $(POWER_TIMEOUT) \
@@ -106,7 +107,8 @@ power-ratio: $(foreach run,$(power_runs),$(POWER_DIR)/$(run).power)
 		--netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF)
 
 # Full-load power by group and by unit, on the same layout and activity as power-ratio
-power-breakdown: $(POWER_DIR)/workload.saif $(FINAL_DEF) $(FINAL_SPEF) $(POWER_SDC) flow/lib/power_breakdown.tcl
+power-breakdown: $(POWER_DIR)/workload.saif $(FINAL_DEF) $(FINAL_SPEF) $(POWER_SDC) flow/lib/power_breakdown.tcl \
+        signoff/power_setup.tcl
 	$(call dft_need,PNR_RUN)
 	POWER_DEF=$(FINAL_DEF) POWER_SPEF=$(FINAL_SPEF) POWER_SDC=$(POWER_SDC) POWER_ACTIVITY=$< \
 		POWER_SCOPE=ddc_tb/dut POWER_BREAKDOWN=$(POWER_DIR)/workload.breakdown timeout $(POWER_TIMEOUT) \

@@ -1,38 +1,7 @@
 # Standard-cell power of the final layout at TT by group and by unit, from one run's activity
 
-source $::env(FLOW_BLOCK_DIR)/setup.tcl
-
-foreach name {POWER_DEF POWER_SPEF POWER_SDC POWER_ACTIVITY POWER_SCOPE POWER_BREAKDOWN} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "power_breakdown: $name is not set"
-    }
-}
-foreach name {POWER_DEF POWER_SPEF POWER_SDC POWER_ACTIVITY} {
-    if {![file isfile $::env($name)]} {
-        error "power_breakdown: no file $::env($name) ($name)"
-    }
-}
-
-# Typical libraries
-foreach vt $vt_tags {
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_TT_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_TT_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_TT_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_TT_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_TT_nldm_220123.lib
-}
-read_liberty $sram_lib
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-}
-
-# Layout, parasitics and activity
-read_def $::env(POWER_DEF)
-set clock_tree_built 1
-read_sdc $::env(POWER_SDC)
-read_spef $::env(POWER_SPEF)
-read_saif -scope $::env(POWER_SCOPE) $::env(POWER_ACTIVITY)
+source [file join [file dirname [info script]] .. .. signoff power_setup.tcl]
+load_power_run power_breakdown POWER_BREAKDOWN
 sta::redirect_string_begin
 report_activity_annotation
 set annotation [sta::redirect_string_end]

@@ -7,6 +7,8 @@ FLOW_THREADS ?= 8
 SYNTH = gatesyn
 SYNTH_SCRIPT = $(TOOLS_DIR)/synth.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+# A metal-only ECO's cone mapped onto the spare cells' masters; the patch tool fills in the names
+ECO_MAP_RUN = $(SYNTH) --top {top} --lib {liberty} -o {netlist} {verilog}
 
 # Layout: OpenROAD Tcl scripts run in batch
 PNR = laypnr

@@ -15,6 +15,8 @@ PNR = laypnr
 PNR_FLAGS = -exit -no_init -no_splash -threads $(FLOW_THREADS)
 PNR_RUN = $(PNR) $(PNR_FLAGS)
 export PNR_HOOKS = $(TOOLS_DIR)/layout.tcl
+# The timer set to read like sign-off's, for the metal-only ECO stage, beside the hooks
+PNR_TIMING = $(TOOLS_DIR)/timing.tcl
 
 # Simulation: four-state, compiled and run in one call. Netlists run from X with the kit's
 # cell models and no specify blocks.

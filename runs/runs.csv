@@ -25,3 +25,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 024,2026-12-26,0da8b7d,7_eco,24.4,0.0,7.1,0,0,9195.5,56828,power recovery after routing (2957 and 912 cells downsized and 8832 swapped to RVT); 27.75 mW at full load on its own activity; recorded by make signoff RECORD=1 in the working build: SIGNOFF PASS (29 passed) with setup +27.2 ps (SS) and hold +7.0 ps (FF); own checks and damaged twins as they must be; 63 minutes
 025,2026-12-26,cd9f67c,7_eco,6.0,0.0,7.2,0,0,9195.6,56828,recovery judged with scan_en and test_mode held low: the flow's constraints then read setup at +6.0 ps; reverted
 026,2026-12-26,96f9962,7_eco,24.4,0.0,7.1,0,0,9195.5,56828,release 1.2 from a fresh clone with an empty build folder (make signoff RELEASE=1): SIGNOFF PASS with --release (30 passed; record 17 of 17; faults 17 of 17); own checks and damaged twins as they must be; layout the same as run 024; 70 minutes
+027,2026-12-26,f546f0a,7_eco,24.4,0.0,7.1,0,0,9195.5,56828,timing of run 026's layout against sign-off in functional mode: flow 13.2 ps at SS; 24.6 ps with joint-input timing off (11.4 ps); 27.2 ps on sign-off's extraction as well (2.6 ps); sign-off 27.2 ps; tools/timing.tcl written for the ECO stage; layout unchanged

@@ -50,6 +50,15 @@ puts "picture: $best of [llength $names] new cells in $area"
 foreach name $names {
     gui::highlight_inst $name 0
 }
+
+# Nets of the patch, if given, in a second colour
+if {[info exists ::env(PICTURE_NETS)]} {
+    foreach name $::env(PICTURE_NETS) {
+        if {[$block findNet $name] ne "NULL"} {
+            gui::highlight_net $name 1
+        }
+    }
+}
 save_image -area $area -width 800 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \

@@ -360,3 +360,84 @@ its clock-tree changes in the tree stage, before any hold repair, and its power 
 leaves the clock network alone. The release 1.1 testbench also moves its longer build time
 onto the main configuration, so CI now runs its layout checks beside sign-off's testbench
 checks.
+
+Release 1.3
+===========
+
+Release 1.3 changes the SATURATED rule for a pair that OVERFLOW drops and makes
+REVISION 3, by a metal-only ECO on the spare cells of the release 1.2 layout. Its
+plan was given, with the requirements and the released project, to one reviewer
+who had no part in it. The findings were checked against the project's files and
+the plan was corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The rule "a sample lost to OVERFLOW does not set SATURATED" cannot be
+       built for the first sample of a dropped pair. That sample is taken and
+       sets SATURATED 2 cycles later, up to many cycles before the pair's
+       second sample meets a full bank and drops both. Meeting the rule would
+       need a pending register per carrier, a later set and a spare flop on
+       the clock tree.
+     - serious
+     - The rule covers the second sample of a dropped pair, which is taken in
+       the cycle of the OVERFLOW event. A clipped first sample still sets
+       SATURATED, and the ports and registers document says why. No register
+       is added, and the 2-cycle set holds.
+     - The saturation run of the ECO configuration: a clipped second sample
+       (OVERFLOW only) and a clipped first sample (both bits).
+   * - The planted faults cannot reach the ECO's bench. All 17 patches edit
+       ``rtl/``, while the ECO configuration's bench reads the patched copy
+       under the build folder, so every fault leaves its run passing. A fault
+       that keeps the 1.1 rule cannot be written against ``rtl/``, which
+       already holds it.
+     - serious
+     - The ECO configuration's faults patch its copy, as in release 1.1: the
+       new rule's fault and the three SATURATED faults. The other 14 stay in
+       the main configuration.
+     - Sign-off's faults check of the ECO configuration.
+   * - The ECO's own checks would place the 1.2 netlist again. Since release
+       1.2 the own checks include the placement-stage twins, which need a
+       placed database in the flow folder that the ECO's settings point at,
+       and share output files with the release's own run of them under a
+       parallel make.
+     - serious
+     - The own checks are split into layout checks and placement checks, and
+       the ECO runs only the layout checks and their twins.
+     - ``make signoff`` with both configurations, at the released ``-j6``.
+   * - The release 1.1 ECO tooling stops or breaks the base-layer freeze. The
+       patch tool fails on the 90 spare flops, which the new netlist lacks,
+       and emits new and removed cells. The stage removes and re-places fill
+       and runs repairs that insert buffers. Spares and their tie nets are
+       dont_touch in the database, so connect and disconnect are refused.
+     - serious
+     - A metal-only mode: spares left out of the register comparison, the
+       logic mapped onto spare masters, edits that only use spares (dont_touch
+       cleared on the spare and its tie net), no fill or repair step, and a
+       stage that fails on any added, removed, moved or resized cell. The
+       integration notes name the tie nets.
+     - The ECO configuration's frozen check with the base layers kept, and
+       its goals of 0 cells added, removed, moved and resized.
+   * - Rewiring a changed register's D pin marks the register as changed, and
+       the stage then destroys and reroutes every net on it, its clock leaf,
+       scan enable and scan-in included. The rerouted leaf moves every sink's
+       arrival, among them slot buffer registers that launch into the SRAMs,
+       with hold at FF at +7.0 ps and no hold buffer allowed. The clock tree
+       freeze compares cells and sinks, so nothing flags it.
+     - medium
+     - Only nets whose connections change are routed again, and no clock,
+       scan enable or scan-in net unless its connections change. A spare
+       drives the register's existing data net. The bound on rerouted nets
+       comes from the stage's own count.
+     - The ECO configuration's ``nets_rerouted`` goal, the stage's own
+       comparison of every net's wires, and hold at FF on the ECO layout.
+
+The reviewer also noted that in a clean ``make signoff`` the ECO stage runs before
+sign-off has extracted the 1.2 layout, so the stage judges timing with the flow's own
+extraction, and any correction of it belongs in the ECO stage's script. The gate can sit in
+the register file, where spares lie within about 15 um, rather than at the slot buffer.

@@ -115,7 +115,7 @@ eco-views: eco-layout eco-sources
 	    cp $(ECO_FLOW)/8_eco_spares_used.txt $(ECO_VIEWS)/$(FLOW_BLOCK)_spares_used.txt; fi
 
 # Only the layout checks: the placement-stage twins belong to the release's own placed layout
-eco-own-checks: eco-views eco-gds-layers eco-gds-layers-bad
+eco-own-checks: eco-views eco-gds-layers eco-gds-layers-bad eco-stage-bad
 	@$(MAKE) --no-print-directory layout-checks $(ECO_SETTINGS)
 
 eco-power-ratio: eco-layout eco-sources
@@ -170,3 +170,24 @@ eco-gds-layers-bad: eco-layout
 	@echo "the layer comparison failed on the moved cell, as it must"
 
 .PHONY: eco-gds-layers eco-gds-layers-bad
+
+# The metal-only stage must stop on a patch that moves a cell, on one that takes the wires off
+# a net whose connections stay, and on a slack under the floor, here set to 1 ns
+# $(call eco_stage_expect_failure,CASE,PATCH,FLOOR,PATTERN)
+eco_stage_expect_failure = mkdir -p $(ECO_BUILD)/tests/$(1); \
+	if FLOW_BUILD_DIR=$(ECO_BUILD)/tests/$(1) ECO_START_DB=$(ECO_RELEASED).odb ECO_START_SPEF=$(ECO_RELEASED).spef \
+	        ECO_PATCH=$(2) ECO_GOOD_PATCH=$(ECO_PATCH) ECO_SLACK_FLOOR=$(3) \
+	        ECO_START_CHAINS=$(ECO_RELEASED_DIR)/scan_chains.rpt \
+	        $(PNR_RUN) $(FLOW_LIB)/metal_eco.tcl > $(ECO_BUILD)/tests/$(1)/stage.log 2>&1; then \
+	    echo "the metal-only stage passed the $(1) case"; exit 1; \
+	fi; \
+	grep '$(4)' $(ECO_BUILD)/tests/$(1)/stage.log \
+	    || { tail -n 5 $(ECO_BUILD)/tests/$(1)/stage.log; echo "the stage failed, but not with: $(4)"; exit 1; }; \
+	echo "the metal-only stage stopped on the $(1) case, as it must"
+
+eco-stage-bad: $(ECO_PATCH) $(ECO_RELEASED).odb
+	@$(call eco_stage_expect_failure,moved_cell,tests/cases/eco_patch_moves_cell.tcl,0,ECO: 1 cells added, removed, moved or resized)
+	@$(call eco_stage_expect_failure,stripped_net,tests/cases/eco_patch_strips_net.tcl,0,ECO: the router changed the wires of 1 nets)
+	@$(call eco_stage_expect_failure,slack_floor,$(ECO_PATCH),1000,ECO: setup at ss is .* ps, under 1000.0 ps)
+
+.PHONY: eco-stage-bad

@@ -252,12 +252,15 @@ report_design_area
 report_cells
 
 # No cell may be added to mend timing here, so a miss stops the stage for a better choice of
-# spares or a spare buffer in the patch.
+# spares or a spare buffer in the patch. ECO_SLACK_FLOOR (ps) is 0 but in the stage's twin.
+set slack_floor [expr {[info exists ::env(ECO_SLACK_FLOOR)] ? $::env(ECO_SLACK_FLOOR) : 0.0}]
 foreach corner $corners {
     set scene [sta::find_scene $corner]
     foreach side {max min} {
-        if {[sta::worst_slack_scene $scene $side] < 0} {
-            error "ECO: [dict get {max setup min hold} $side] missed at $corner"
+        set slack [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+        if {$slack < $slack_floor} {
+            error [format "ECO: %s at %s is %.1f ps, under %.1f ps" [dict get {max setup min hold} $side] \
+                $corner $slack $slack_floor]
         }
     }
 }

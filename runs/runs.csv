@@ -26,3 +26,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 025,2026-12-26,cd9f67c,7_eco,6.0,0.0,7.2,0,0,9195.6,56828,recovery judged with scan_en and test_mode held low: the flow's constraints then read setup at +6.0 ps; reverted
 026,2026-12-26,96f9962,7_eco,24.4,0.0,7.1,0,0,9195.5,56828,release 1.2 from a fresh clone with an empty build folder (make signoff RELEASE=1): SIGNOFF PASS with --release (30 passed; record 17 of 17; faults 17 of 17); own checks and damaged twins as they must be; layout the same as run 024; 70 minutes
 027,2026-12-26,f546f0a,7_eco,24.4,0.0,7.1,0,0,9195.5,56828,timing of run 026's layout against sign-off in functional mode: flow 13.2 ps at SS; 24.6 ps with joint-input timing off (11.4 ps); 27.2 ps on sign-off's extraction as well (2.6 ps); sign-off 27.2 ps; tools/timing.tcl written for the ECO stage; layout unchanged
+028,2026-12-26,7f3a448,8_eco,24.6,0.0,7.1,0,0,9195.5,56828,release 1.3 metal-only ECO on run 026's layout in the working build: 9 spares wired in and 25 nets routed again; 0 cells added removed moved or resized; recorded by signoff run signoff/ddc_eco.toml --record: SIGNOFF PASS (30 passed; faults 4 of 4) with setup +27.2 ps (SS) and hold +7.0 ps (FF); ECO own checks and twins as they must be

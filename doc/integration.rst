@@ -7,8 +7,50 @@ each RFIC link. Both instances use the same GDS and views, and nothing in them d
 on the instance. This note says what the chip integrator needs beyond the ports and
 registers (Riverview DDC: ports and registers) and the plan (Riverview DDC: the plan).
 Every figure here names the run that gave it. The runs are listed in ``runs/runs.csv``
-with their commits. The release runs are run 010 (release 1.0), run 012 (release 1.1)
-and run 026 (release 1.2).
+with their commits. The release runs are run 010 (release 1.0), run 012 (release 1.1),
+run 026 (release 1.2) and run 029 (release 1.3).
+
+What changed in release 1.3
+===========================
+
+Release 1.3 is a metal-only ECO on the release 1.2 layout. It changes the SATURATED rule
+for a pair that OVERFLOW drops and makes REVISION 3, so ID reads 0x0DDC0304 (Riverview DDC:
+ports and registers, Register map). For the chip:
+
+- Only new metal masks are needed. Every cell, fill and taps included, is where release 1.2
+  placed it (sign-off's frozen check, run 029: 0 cells added, removed, moved or
+  resized). A layer-by-layer comparison of the two GDS files (``make eco-gds-layers``) finds
+  differences on these layers only:
+
+  ========== ========= ==================================================
+   Layer      GDS       What differs
+  ========== ========= ==================================================
+   M1         19/0      VIA12 via cells only
+   V1         21/0      VIA12 via cells
+   M2 to M6   20/0 to   wires and via cells
+              60/0
+   V2 to V6   25/0 to   via cells
+              65/0
+   M7         70/0      wires and VIA67 via cells
+  ========== ========= ==================================================
+
+  M8, M9 and every base layer are unchanged.
+- Ports, pin shapes and order, outline, supply straps, the LEF (the same file), clocks,
+  modes and port budgets are those of release 1.2.
+- Nine spare cells are wired in and 25 nets are routed again, the nets of those spares, the
+  gate pins moved onto them and the six tie nets that they left. No clock, scan enable or
+  scan-in net was routed again, and the scan chains are those of release 1.2 (same DEF
+  and table), so release 1.2's chain tests hold as before. Capture patterns must be
+  generated again from the release 1.3 netlist, since the logic in front of five registers
+  changed.
+- The netlist, SPEF and timing models are new. Timing inside the block is closed with setup
+  +27.2 ps at SS and hold +7.0 ps at FF and +22.0 ps at SS (sign-off, run 029), against
+  +27.2, +7.0 and +22.0 ps in release 1.2, and the views check passes. The ``-reference_pin``
+  register in the views' constraints is another one of the same mean arrival.
+- ``ddc_spares.txt`` lists the 981 spares left free, and ``ddc_spares_used.txt`` the nine
+  that release 1.3 took, with the nets that each now drives and reads.
+- Full-load standard-cell power at TT is 27.75 mW, and idle and partial-load power are
+  10.2% and 22.2% of it (run 029).
 
 What changed in release 1.2
 ===========================
@@ -99,7 +141,8 @@ At release 1.1 ``make eco-views`` wrote the release 1.1 hand-off set to
 Spare cells
 ===========
 
-The block holds 990 free spare cells for metal-only ECOs, in 45 clusters of one mix: 36 on a
+Release 1.2 placed 990 spare cells for metal-only ECOs, and release 1.3 used nine of them,
+so 981 are free. They stand in 45 clusters of one mix: 36 on a
 grid over the standard-cell area west of the SRAMs, no point of which is more than 14.7 um
 from a cluster, and nine down the east band beside the AXI port registers. The channel
 between the SRAM columns and the halos hold none, so a point there can be up to 32.6 um
@@ -120,13 +163,18 @@ inverters), XOR2 and XNOR2, a TIEHI, and five TIELO cells that hold the inputs. 
 The first line says that the table is generated and by which script. Lines that start with
 ``#`` are comments.
 
-For a metal-only ECO, pick the free spares nearest the logic to be changed, clear their
-dont_touch, disconnect the inputs that the fix needs from their tie net and connect them and
-the output to the functional nets. The base layers stay as they are. A spare flop also needs
-its CLK taken off the tie and put on the clock leaf net of a nearby functional flop, and its
-SI and SE tied or stitched as the test plan wants. A fix in the channel takes spares from the
-nearest cluster, so its timing must be checked with the extra wire. After the ECO the
-block's flow writes the table again, and the spares that were used drop out of it.
+Each cluster's inputs hang on its TIELO cells' nets, named ``spare_NN_tie_K`` after the
+cluster (the TIEHI output is open). Spares and their tie nets are dont_touch in the database.
+
+For a metal-only ECO, pick the free spares nearest the logic to be changed, clear dont_touch
+on the spare and on the tie net of each input that the fix needs, disconnect those inputs
+from the tie and connect them and the output to the functional nets. The base layers stay as
+they are. A spare flop also needs its CLK taken off the tie and put on the clock leaf net of
+a nearby functional flop, and its SI and SE tied or stitched as the test plan wants. A fix in
+the channel takes spares from the nearest cluster, so its timing must be checked with the
+extra wire. After the ECO the block's flow writes the table again, and the spares that were
+used drop out of it and are listed with the ECO that took them. The project's own ECO stage
+does all of this from a patch (``eco/eco.mk``), and release 1.3 was made with it.
 
 Views
 =====

@@ -27,3 +27,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 026,2026-12-26,96f9962,7_eco,24.4,0.0,7.1,0,0,9195.5,56828,release 1.2 from a fresh clone with an empty build folder (make signoff RELEASE=1): SIGNOFF PASS with --release (30 passed; record 17 of 17; faults 17 of 17); own checks and damaged twins as they must be; layout the same as run 024; 70 minutes
 027,2026-12-26,f546f0a,7_eco,24.4,0.0,7.1,0,0,9195.5,56828,timing of run 026's layout against sign-off in functional mode: flow 13.2 ps at SS; 24.6 ps with joint-input timing off (11.4 ps); 27.2 ps on sign-off's extraction as well (2.6 ps); sign-off 27.2 ps; tools/timing.tcl written for the ECO stage; layout unchanged
 028,2026-12-26,7f3a448,8_eco,24.6,0.0,7.1,0,0,9195.5,56828,release 1.3 metal-only ECO on run 026's layout in the working build: 9 spares wired in and 25 nets routed again; 0 cells added removed moved or resized; recorded by signoff run signoff/ddc_eco.toml --record: SIGNOFF PASS (30 passed; faults 4 of 4) with setup +27.2 ps (SS) and hold +7.0 ps (FF); ECO own checks and twins as they must be
+029,2026-12-26,5effece,8_eco,24.6,0.0,7.1,0,0,9195.5,56828,release 1.3 from a fresh clone with an empty build folder (make signoff RELEASE=1): release 1.2 database rebuilt byte for byte as run 026 and the ECO as run 028; SIGNOFF PASS with --release on ddc (30 passed; faults 17 of 17; record 17 of 17) and ddc_eco (31 passed; faults 4 of 4; record 17 of 17; 0 cells changed; 25 nets rerouted); own checks and twins on both layouts as they must be; make eco-equiv afterwards: equivalent; 119 minutes

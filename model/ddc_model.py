@@ -182,22 +182,31 @@ class SlotBuffer:
     Events are fed in the order in which they reach the buffer. A release
     turns the written bank into a slot, kept in self.slots as a list of
     64-bit beat words; an empty bank gives no slot. Every sample fed here is
-    one that the buffer takes, so a clipped one sets the sticky SATURATED
-    bit, even when a full bank drops it.
+    one that the buffer takes. A clipped one sets the sticky SATURATED bit,
+    unless it is the second sample of a pair that a full bank drops, which
+    sets OVERFLOW alone (release 1.3).
     """
 
     def __init__(self):
         self.slots = []
         self.bank = []
         self.pending = None
+        self.second = False
         self.dropped = 0
+        self.overflow = False
         self.saturated = False
 
     def sample(self, sample, clipped=False):
-        self.saturated |= clipped
+        second = self.second
+        self.second = not second
         if len(self.bank) == BANK_WORDS:
             self.dropped += 1
+            if second:
+                self.overflow = True
+            else:
+                self.saturated |= clipped
             return
+        self.saturated |= clipped
         if self.pending is None:
             self.pending = sample
             return
@@ -212,6 +221,7 @@ class SlotBuffer:
     def disable(self):
         self.bank = []
         self.pending = None
+        self.second = False
 
 
 def run(samples, freq, decim):

@@ -25,8 +25,8 @@ module ddc_apb #(
 
   localparam logic [11:0] ID_ADDRESS = 12'h000;
   localparam logic [11:0] BRIDGE_STATUS_ADDRESS = 12'h004;
-  // ID: block code, revision (1 in release 1.0, 2 from release 1.1) and carriers
-  localparam logic [7:0]  REVISION = 8'h02;
+  // ID: block code, revision (1 in release 1.0, 2 in 1.1 and 1.2, 3 from 1.3) and carriers
+  localparam logic [7:0]  REVISION = 8'h03;
   localparam logic [31:0] ID_VALUE = {16'h0DDC, REVISION, 8'(NUM_CARRIERS)};
 
   logic        busy;

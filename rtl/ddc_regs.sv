@@ -138,8 +138,9 @@ module ddc_regs #(
       end
     end
 
-    // STATUS, an event wins over a clear in the same cycle
-    assign events = {evt_saturated[c], evt_missed[c], evt_late[c], evt_overflow[c]};
+    // STATUS, an event wins over a clear in the same cycle. A clip on the second sample of a
+    // pair that overflows drops with the pair, so OVERFLOW masks SATURATED of the same cycle.
+    assign events = {evt_saturated[c] & ~evt_overflow[c], evt_missed[c], evt_late[c], evt_overflow[c]};
     assign clear = (selected & (index == STATUS)) ? write_data[3:0] : 4'b0000;
 
     always_ff @(posedge clk) begin

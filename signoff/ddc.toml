@@ -78,7 +78,12 @@ fails = "bench:run/test=release"
 patch = "tests/cases/fault_early_samples.patch"
 fails = "bench:run/test=enable"
 
-# STATUS.SATURATED, from release 1.1
+# STATUS.SATURATED, from release 1.1, in its release 1.3 form
+
+# The 1.1 rule kept: a clipped second sample of a dropped pair sets SATURATED
+[[fault]]
+patch = "tests/cases/fault_saturated_dropped_pair.patch"
+fails = "bench:run/test=saturation"
 
 # SATURATED set by a clip of I only
 [[fault]]

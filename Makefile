@@ -9,9 +9,6 @@ include flow/flow.mk
 include tb/tb.mk
 include signoff/checks.mk
 include flow/scan_chains.mk
-# Release 1.3 (SATURATED masked by OVERFLOW, REVISION 3) is a metal-only ECO on the release 1.2
-# layout, with its patches in eco/
-ECO_NAME = eco13
 include eco/eco.mk
 
 SIGNOFF_CONFIG = signoff/ddc.toml
@@ -24,7 +21,7 @@ all: views power-ratio
 ci:
 	$(MAKE) -j4 ci-checks
 
-ci-checks: model-check ci-signoff eco-ci-signoff flow-ci equiv-ci ci-early floorplan-check-test
+ci-checks: model-check ci-signoff flow-ci equiv-ci ci-early floorplan-check-test
 
 model-check: vectors-check
 	$(PYTHON_EXE) model/gen_sincos_table.py --check
@@ -33,15 +30,11 @@ model-check: vectors-check
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
-eco-ci-signoff: eco-sources
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco_ci
-
 ci-early: $(FLOW_BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def --out $(BUILD)/signoff/early
 
-# Full sign-off from a clean build: every stage, the closing timing ECO and the release's
-# metal-only ECO, the command on both configurations, and the project's own checks on both
-# layouts. RECORD=1 renews runs/signoff.csv from the run. RELEASE=1
+# Full sign-off from a clean build: every stage and the closing timing ECO, the command, and the
+# project's own checks on the layout. RECORD=1 renews runs/signoff.csv from the run. RELEASE=1
 # applies the release bars, under which nothing may be open and the figures must match the
 # committed record, so a release is a run of its own after the record has been committed.
 ifeq ($(RELEASE)$(RECORD),11)
@@ -50,17 +43,14 @@ endif
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
 # The own checks run beside the sign-off command, since they are mostly single-threaded
-# simulations. The command judges one configuration at a time.
-ECO_SIGNOFF_CONFIG = signoff/ddc_eco.toml
-
-signoff: eco views eco-views
-	$(MAKE) -j6 signoff-runs own-checks eco-own-checks
+# simulations.
+signoff: eco views
+	$(MAKE) -j6 signoff-runs own-checks
 
 signoff-runs:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ddc
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ddc_eco
 
-# Checks of a routed layout and their damaged twins, which the ECO's layout runs too, and the
+# Checks of a routed layout and their damaged twins, which an ECO's layout runs too, and the
 # twins of the placement-stage checks, which only the release's own placed layout has
 layout-checks: scan-shift reset-x vt-mix power-ratio scan-shift-bad reset-x-bad views-check-bad scan-chains-bad
 
@@ -68,5 +58,5 @@ placement-checks: floorplan-check-test equiv-ci-bad
 
 own-checks: layout-checks placement-checks
 
-.PHONY: all ci ci-checks model-check ci-signoff eco-ci-signoff ci-early signoff signoff-runs layout-checks \
+.PHONY: all ci ci-checks model-check ci-signoff ci-early signoff signoff-runs layout-checks \
         placement-checks own-checks

@@ -116,8 +116,18 @@ power-breakdown: $(POWER_DIR)/workload.saif $(FINAL_DEF) $(FINAL_SPEF) $(POWER_S
 		|| { tail -n 20 $(POWER_DIR)/workload.breakdown.log; exit 1; }
 	cat $(POWER_DIR)/workload.breakdown
 
+# Clock edges that reach each register group against the cycles in which its value changes,
+# with the group's clock pin and leaf tree power, on the same layout and activity
+clock-activity: $(POWER_DIR)/workload.saif $(FINAL_DEF) $(FINAL_SPEF) $(POWER_SDC) flow/lib/clock_activity.tcl \
+        signoff/power_setup.tcl
+	$(call dft_need,PNR_RUN)
+	POWER_DEF=$(FINAL_DEF) POWER_SPEF=$(FINAL_SPEF) POWER_SDC=$(POWER_SDC) POWER_ACTIVITY=$< \
+		POWER_SCOPE=ddc_tb/dut CLOCK_ACTIVITY=$(POWER_DIR)/workload.clock_activity timeout $(POWER_TIMEOUT) \
+		$(PNR_RUN) flow/lib/clock_activity.tcl > $(POWER_DIR)/workload.clock_activity.log 2>&1 \
+		|| { tail -n 20 $(POWER_DIR)/workload.clock_activity.log; exit 1; }
+
 .SECONDARY: $(foreach run,$(power_runs),$(POWER_DIR)/$(run).saif)
 
 dft-checks: scan-shift scan-shift-bad reset-x reset-x-bad vt-mix power-ratio
 
-.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad vt-mix power-ratio power-breakdown dft-checks
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad vt-mix power-ratio power-breakdown clock-activity dft-checks

@@ -152,6 +152,7 @@ module ddc #(
   ) u_axis_out (
     .clk           (clk_dsp),
     .rst           (axis_rst),
+    .scan_en       (scan_en),
     .head_valid    (head_valid),
     .head_data     (head_data),
     .head_first    (head_first),
@@ -228,6 +229,7 @@ module ddc #(
     .clk_dsp           (clk_dsp),
     .dsp_rst           (dsp_rst),
     .p_rst_on_dsp      (p_rst_on_dsp),
+    .scan_en           (scan_en),
     .access            (reg_access),
     .access_address    (reg_address),
     .access_write_data (reg_write_data),
@@ -241,6 +243,7 @@ module ddc #(
   ) u_regs (
     .clk                (clk_dsp),
     .rst                (dsp_rst),
+    .scan_en            (scan_en),
     .access             (reg_access),
     .write              (reg_write),
     .address            (reg_address),

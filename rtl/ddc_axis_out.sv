@@ -2,13 +2,15 @@
 // time, round robin from the carrier after the last one served, and keeps the
 // grant until its TLAST word has moved on. The port registers are the main
 // stage of a skid buffer, so TREADY reaches only the buffer control and the
-// arbiter sees a registered ready.
+// arbiter sees a registered ready. The arbiter and skid stage are clocked only
+// for a push, and the port registers only while a word is pushed, held or shown.
 module ddc_axis_out #(
   parameter int NUM_CARRIERS = 4,
   localparam int DEST_WIDTH = (NUM_CARRIERS > 1) ? $clog2(NUM_CARRIERS) : 1
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       scan_en,
   input  logic [NUM_CARRIERS-1:0]    head_valid,
   input  logic [64*NUM_CARRIERS-1:0] head_data,
   input  logic [NUM_CARRIERS-1:0]    head_first,
@@ -43,6 +45,10 @@ module ddc_axis_out #(
   logic [DEST_WIDTH-1:0]   skid_dest;
   logic                    skid_first;
   logic                    skid_last;
+
+  // Clock gates
+  logic                    push_clk;
+  logic                    port_clk;
 
   // Round-robin pick
   // The owner is kept one-hot, so the pick is the lowest requester above it,
@@ -93,7 +99,23 @@ module ddc_axis_out #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  ddc_clock_gate u_push_gate (
+    .clk       (clk),
+    .enable    (rst | push),
+    .scan_en   (scan_en),
+    .gated_clk (push_clk)
+  );
+
+  // Every port register and the skid flag hold still while nothing is pushed,
+  // held in the skid stage or shown at the port.
+  ddc_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (rst | push | skid_valid | m_axis_tvalid),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge push_clk) begin
     // The last carrier counts as the last one served, so carrier 0 goes first.
     if (rst) begin
       granted <= 1'b0;
@@ -109,7 +131,7 @@ module ddc_axis_out #(
   // only its valid flag and the port register enable depend on TREADY.
   assign main_free = ~m_axis_tvalid | m_axis_tready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (rst) begin
       skid_valid <= 1'b0;
     end else if (skid_valid) begin
@@ -119,7 +141,7 @@ module ddc_axis_out #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge push_clk) begin
     if (push) begin
       skid_data <= push_data;
       skid_dest <= push_dest;
@@ -129,7 +151,7 @@ module ddc_axis_out #(
   end
 
   // Port registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (rst) begin
       m_axis_tvalid <= 1'b0;
     end else if (main_free) begin
@@ -137,13 +159,13 @@ module ddc_axis_out #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (main_free && (skid_valid || push)) begin
       m_axis_tdata <= skid_valid ? skid_data : push_data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (rst) begin
       m_axis_tdest <= '0;
       m_axis_tuser <= 1'b0;

@@ -22,6 +22,7 @@ module ddc_bridge (
   input  logic        clk_dsp,
   input  logic        dsp_rst,
   input  logic        p_rst_on_dsp,
+  input  logic        scan_en,
   output logic        access,
   output logic [11:0] access_address,
   output logic [31:0] access_write_data,
@@ -39,6 +40,7 @@ module ddc_bridge (
   logic        held_write;
   logic [31:0] held_read_data;
   logic        held_error;
+  logic        answer_clk;
 
   // Request and held words
   // Cleared words read address 0, which the register file refuses with no
@@ -85,8 +87,15 @@ module ddc_bridge (
     acknowledge <= request_synced;
   end
 
-  // Held answer
-  always_ff @(posedge clk_dsp) begin
+  // Held answer, clocked only for an access or the reset
+  ddc_clock_gate u_answer_gate (
+    .clk       (clk_dsp),
+    .enable    (access | dsp_rst),
+    .scan_en   (scan_en),
+    .gated_clk (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
     if (access) begin
       held_read_data <= dsp_rst ? '0 : access_read_data;
       held_error <= dsp_rst | access_error;

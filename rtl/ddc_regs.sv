@@ -3,12 +3,15 @@
 // The bridge presents one access as a single-cycle strobe, and the file answers
 // in that cycle with read data and an error bit. A refused access changes
 // nothing. STATUS bits are set by events and cleared by writing 1. Bit 3,
-// SATURATED, is from release 1.1.
+// SATURATED, is from release 1.1. The carriers' configuration registers and
+// their STATUS registers sit behind two clock gates that open only for a
+// write, an event or the reset.
 module ddc_regs #(
   parameter int NUM_CARRIERS = 4
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       scan_en,
 
   input  logic                       access,
   input  logic                       write,
@@ -62,6 +65,9 @@ module ddc_regs #(
   logic [14:0]             release_offset [NUM_CARRIERS];
   logic [14:0]             slot_period [NUM_CARRIERS];
   logic [3:0]              status [NUM_CARRIERS];
+  logic                    config_clk;
+  logic [NUM_CARRIERS-1:0] status_change;
+  logic                    status_clk;
 
   // Address decode
   assign carrier = address[7:5];
@@ -105,6 +111,14 @@ module ddc_regs #(
   assign cfg_resync = resync;
 
   // Carrier registers
+  // One gate serves every carrier's configuration, since writes are rare
+  ddc_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (rst | (write_enable & carrier_hit)),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
   for (genvar c = 0; c < NUM_CARRIERS; c++) begin : g_carrier
     logic selected;
     logic [3:0] events;
@@ -115,7 +129,7 @@ module ddc_regs #(
     // A RELEASE_OFFSET write is only held. An accepted SLOT_PERIOD write makes
     // the held offset and the new period the active pair in one cycle, so a
     // strobe never takes an offset of one pair with the period of another.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge config_clk) begin
       if (rst) begin
         enable[c] <= 1'b0;
         decim[c] <= 2'd0;
@@ -142,8 +156,9 @@ module ddc_regs #(
     // pair that overflows drops with the pair, so OVERFLOW masks SATURATED of the same cycle.
     assign events = {evt_saturated[c] & ~evt_overflow[c], evt_missed[c], evt_late[c], evt_overflow[c]};
     assign clear = (selected & (index == STATUS)) ? write_data[3:0] : 4'b0000;
+    assign status_change[c] = (|events) | (|clear);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge status_clk) begin
       if (rst) begin
         status[c] <= 4'b0000;
       end else begin
@@ -157,6 +172,14 @@ module ddc_regs #(
     assign cfg_release_offset[15*c +: 15] = release_offset[c];
     assign cfg_slot_period[15*c +: 15] = slot_period[c];
   end
+
+  // STATUS changes only on an event or a write of 1
+  ddc_clock_gate u_status_gate (
+    .clk       (clk),
+    .enable    (rst | (|status_change)),
+    .scan_en   (scan_en),
+    .gated_clk (status_clk)
+  );
 
   // Read data, 0 for a write or an error
   always_comb begin

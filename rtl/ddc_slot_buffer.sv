@@ -3,6 +3,8 @@
 // read into a 4-word FIFO that feeds the output arbiter. A down counter loaded
 // at the frame strobe marks the release points, and each release is decided one
 // cycle ahead, so the banks swap and the first read is issued in the release cycle.
+// The period copy, the write counters and the read counters each sit behind a
+// clock gate that opens only in the cycles that can change them.
 module ddc_slot_buffer (
   input  logic        clk,
   input  logic        rst,
@@ -45,6 +47,7 @@ module ddc_slot_buffer (
   logic        release_wanted;
   logic        read_drained;
   logic        release_next;
+  logic        period_clk;
 
   // Write side
   logic        sample_taken;
@@ -57,6 +60,7 @@ module ddc_slot_buffer (
   logic [7:0]  write_addr;
   logic        write_bank;
   logic        write_bank_next;
+  logic        write_clk;
 
   // Read side
   logic [8:0]  read_remaining;
@@ -65,6 +69,7 @@ module ddc_slot_buffer (
   logic        more_words;
   logic        fifo_room;
   logic        read_request_next;
+  logic        read_clk;
   logic [1:0]  bank_access;
   logic [1:0]  bank_write;
   logic [7:0]  bank_addr [2];
@@ -110,13 +115,25 @@ module ddc_slot_buffer (
     if (strobe_taken) begin
       countdown <= release_offset - COUNTED_CYCLES;
       count_zero <= release_offset == COUNTED_CYCLES;
-      period <= slot_period;
     end else if (point_next) begin
       countdown <= period - 15'd1;
       count_zero <= 1'b0;
     end else if (sequence_active) begin
       countdown <= countdown - 15'd1;
       count_zero <= countdown == 15'd1;
+    end
+  end
+
+  ddc_clock_gate u_period_gate (
+    .clk       (clk),
+    .enable    (rst | strobe_taken),
+    .scan_en   (scan_en),
+    .gated_clk (period_clk)
+  );
+
+  always_ff @(posedge period_clk) begin
+    if (strobe_taken) begin
+      period <= slot_period;
     end
   end
 
@@ -157,7 +174,15 @@ module ddc_slot_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Write side gate, open for a sample, a release, the clear, a disable or the reset
+  ddc_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (rst | ~enable | clear | release_next | sample_taken),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (rst || !enable || clear) begin
       pair_full <= 1'b0;
     end else if (sample_taken) begin
@@ -170,7 +195,7 @@ module ddc_slot_buffer (
   // in the cycle before a release already goes to the new bank.
   assign write_bank_next = write_bank ^ release_next;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (rst || !enable || clear) begin
       write_count <= '0;
     end else if (release_next) begin
@@ -180,7 +205,7 @@ module ddc_slot_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (word_complete) begin
       write_addr <= release_next ? 8'd0 : write_count[7:0];
     end
@@ -201,7 +226,15 @@ module ddc_slot_buffer (
   assign fifo_room = ({1'b0, fifo_count} + {3'd0, inflight} + {3'd0, read_request}) < 4'd4;
   assign read_request_next = more_words & fifo_room;
 
-  always_ff @(posedge clk) begin
+  // Read side gate, open for a release, a read in its two cycles, or the reset
+  ddc_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (rst | release_next | read_request | inflight),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (rst) begin
       read_remaining <= '0;
     end else if (release_next) begin
@@ -211,7 +244,7 @@ module ddc_slot_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (release_next) begin
       read_addr <= 8'd0;
     end else if (read_request) begin
@@ -260,7 +293,7 @@ module ddc_slot_buffer (
   );
 
   // Read in flight
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (rst) begin
       entry_load <= '0;
       fill_ptr <= '0;
@@ -272,7 +305,7 @@ module ddc_slot_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (read_request) begin
       inflight_bank <= ~write_bank;
       inflight_first <= read_addr == 8'd0;

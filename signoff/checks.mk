@@ -39,8 +39,8 @@ scan-shift: $(FINAL_NETLIST)
 	$(CHECK_PYTHON) signoff/scan_shift.py check --out $(DFT_DIR)/scan_shift \
 		--log $(DFT_DIR)/scan_shift/sim.log $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)) --spread $(SCAN_SPREAD)
 
-# The same on a copy with one flop bypassed, and on one with a flop left out of its chain,
-# which is no spare. Both must fail.
+# The same on a copy with one flop bypassed, on one with a flop left out of its chain, which is
+# no spare, and on one with a clock gate's test enable tied low. All three must fail.
 scan-shift-bad: $(FINAL_NETLIST)
 	$(dft_sim_tools)
 	$(CHECK_PYTHON) signoff/scan_shift.py prepare --netlist $(FINAL_NETLIST) --out $(DFT_DIR)/scan_shift_bad \
@@ -53,6 +53,11 @@ scan-shift-bad: $(FINAL_NETLIST)
 	$(call dft_sim,scan_shift_bench,$(DFT_DIR)/scan_shift_unstitched/files.f,$(DFT_DIR)/scan_shift_unstitched/sim.log)
 	$(call dft_expect_failure,$(CHECK_PYTHON) signoff/scan_shift.py check --out $(DFT_DIR)/scan_shift_unstitched \
 		--log $(DFT_DIR)/scan_shift_unstitched/sim.log $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)) --spread $(SCAN_SPREAD),$(DFT_DIR)/scan_shift_unstitched/check.log,^scan_shift: clk_dsp chains hold)
+	$(CHECK_PYTHON) signoff/scan_shift.py prepare --netlist $(FINAL_NETLIST) --out $(DFT_DIR)/scan_shift_gate_closed \
+		--case tests/cases/scan_gate_test_enable_low.txt $(if $(SPARES),--spares $(SPARES))
+	$(call dft_sim,scan_shift_bench,$(DFT_DIR)/scan_shift_gate_closed/files.f,$(DFT_DIR)/scan_shift_gate_closed/sim.log)
+	$(call dft_expect_failure,$(CHECK_PYTHON) signoff/scan_shift.py check --out $(DFT_DIR)/scan_shift_gate_closed \
+		--log $(DFT_DIR)/scan_shift_gate_closed/sim.log $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)) --spread $(SCAN_SPREAD),$(DFT_DIR)/scan_shift_gate_closed/check.log,^scan_shift: clk_dsp chains hold)
 
 # Control outputs known after reset, from an unknown start
 reset-x: $(FINAL_NETLIST)

@@ -472,6 +472,14 @@ def apply_case(netlist, graph, case_path):
                 fail(f"{case_path}:{number}: chain {chain_index} has {len(chain)} flops")
             skipped, following = chain[position], chain[position + 1]
             replace.setdefault(following.name, {})["SI"] = skipped.pins["SI"]
+        elif words[0] == "tie_pin" and len(words) == 4 and words[3] in ("0", "1"):
+            name, pin, value = words[1], words[2], words[3]
+            inst = netlist.by_name.get(name)
+            if inst is None:
+                fail(f"{case_path}:{number}: no instance {name}")
+            if pin not in inst.pins:
+                fail(f"{case_path}:{number}: {name} has no pin {pin}")
+            replace.setdefault(inst.name, {})[pin] = [f"1'b{value}"]
         elif words[0] == "unstitch" and len(words) == 3:
             chain_index, position = int(words[1]), int(words[2])
             chain = graph.trace_chain(f"scan_in[{chain_index}]")

@@ -10,6 +10,7 @@ include tb/tb.mk
 include signoff/checks.mk
 include flow/scan_chains.mk
 include eco/eco.mk
+include formal/rtl_equiv.mk
 
 SIGNOFF_CONFIG = signoff/ddc.toml
 
@@ -21,7 +22,7 @@ all: views power-ratio
 ci:
 	$(MAKE) -j4 ci-checks
 
-ci-checks: model-check ci-signoff flow-ci equiv-ci ci-early floorplan-check-test
+ci-checks: model-check ci-signoff flow-ci equiv-ci ci-early floorplan-check-test rtl-checks
 
 model-check: vectors-check
 	$(PYTHON_EXE) model/gen_sincos_table.py --check
@@ -56,7 +57,10 @@ layout-checks: scan-shift reset-x vt-mix power-ratio scan-shift-bad reset-x-bad 
 
 placement-checks: floorplan-check-test equiv-ci-bad
 
-own-checks: layout-checks placement-checks
+# The release 1.4 RTL against release 1.3's, with its damaged twins. It reads only the RTL.
+rtl-checks: rtl-equiv rtl-equiv-bad
+
+own-checks: layout-checks placement-checks rtl-checks
 
 .PHONY: all ci ci-checks model-check ci-signoff ci-early signoff signoff-runs layout-checks \
-        placement-checks own-checks
+        placement-checks rtl-checks own-checks

@@ -57,7 +57,7 @@ scan-shift-bad: $(FINAL_NETLIST)
 		--case tests/cases/scan_gate_test_enable_low.txt $(if $(SPARES),--spares $(SPARES))
 	$(call dft_sim,scan_shift_bench,$(DFT_DIR)/scan_shift_gate_closed/files.f,$(DFT_DIR)/scan_shift_gate_closed/sim.log)
 	$(call dft_expect_failure,$(CHECK_PYTHON) signoff/scan_shift.py check --out $(DFT_DIR)/scan_shift_gate_closed \
-		--log $(DFT_DIR)/scan_shift_gate_closed/sim.log $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)) --spread $(SCAN_SPREAD),$(DFT_DIR)/scan_shift_gate_closed/check.log,^scan_shift: clk_dsp chains hold)
+		--log $(DFT_DIR)/scan_shift_gate_closed/sim.log $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)) --spread $(SCAN_SPREAD),$(DFT_DIR)/scan_shift_gate_closed/check.log,^scan_shift: chain [0-9]*: scan_out\[[0-9]*\] never follows)
 
 # Control outputs known after reset, from an unknown start
 reset-x: $(FINAL_NETLIST)

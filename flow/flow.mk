@@ -257,6 +257,16 @@ clock-report:
 	done
 	@cat $(CLOCK_REPORT_DIR)/scan_hops_shift_ff.txt | head -8
 
+# Setup slack at every clock gate's enable pin of the last layout, at SS in functional mode
+gate-timing: FLOW_THREADS = 4
+gate-timing:
+	@test -f $(FLOW_BUILD)/$(VIEW_STAGE).odb || { echo "no layout $(FLOW_BUILD)/$(VIEW_STAGE).odb"; exit 1; }
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@REPORT_STAGE=$(VIEW_STAGE) REPORT_MODE=func REPORT_CORNER=ss REPORT_FILE=$(CLOCK_REPORT_DIR)/gate_enables_func_ss.txt \
+	    $(PNR_RUN) $(FLOW_LIB)/gate_timing.tcl > $(FLOW_BUILD)/logs/gate_timing.log 2>&1 \
+	    || { tail -n 20 $(FLOW_BUILD)/logs/gate_timing.log; exit 1; }
+	@head -6 $(CLOCK_REPORT_DIR)/gate_enables_func_ss.txt
+
 # Early sign-off on the placed layout, in its own folder
 flow-early: $(FLOW_BUILD)/3_place.def
 	signoff run signoff/$(FLOW_BLOCK).toml --early $(FLOW_BUILD)/3_place.def --out $(BUILD)/signoff/$(FLOW_BLOCK).early
@@ -271,4 +281,4 @@ flow-picture:
 	convert $(FLOW_BUILD)/layout.png -colors 64 $(FLOW_BUILD)/layout.png
 
 .PHONY: FORCE synth floorplan pdn place cts groute route finish eco views view-files flow-check floorplan-check flow-ci \
-        floorplan-check-test flow-early flow-picture hold-classes clock-report
+        floorplan-check-test flow-early flow-picture hold-classes clock-report gate-timing

@@ -218,7 +218,32 @@ lassign $totals count ungated clock_mw tree_mw waste_mw
 lappend group_lines [join [list total [expr {int($count)}] [expr {int($ungated)}] - - - [format %.4f $clock_mw] \
     [format %.4f $tree_mw] [format %.4f $waste_mw]] \t]
 
+# Gate table: registers behind each gate and the share of clk_dsp edges that it passes
+set gate_registers {}
+foreach register $registers {
+    set source [lindex [dict get $records [get_full_name $register]] 1]
+    if {$source ne "root"} {
+        dict incr gate_registers $source
+    }
+}
+set gate_lines [list [join {gate registers edges_pct enable_duty} \t]]
+foreach {name sink} $sinks {
+    if {[lindex $sink 0] ne "gate"} {
+        continue
+    }
+    set output_pin [lindex [output_pins $name] 0]
+    set enable_pin [get_pins -of_objects [get_cells $name] -filter "direction == input && name == ENA"]
+    lassign [get_property $output_pin activity] gate_density
+    lassign [get_property $enable_pin activity] enable_density enable_duty
+    set count [expr {[dict exists $gate_registers $name] ? [dict get $gate_registers $name] : 0}]
+    lappend gate_lines [join [list $name $count [format %.1f [expr {100.0 * $gate_density / $root_density}]] \
+        [format %.3f $enable_duty]] \t]
+}
+
 set output $::env(CLOCK_ACTIVITY)
+set file [open $output.gates w]
+puts $file [join $gate_lines \n]
+close $file
 set file [open $output.registers w]
 puts $file [join $register_lines \n]
 close $file

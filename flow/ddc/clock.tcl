@@ -7,10 +7,11 @@ estimate_parasitics -placement
 # SRAM clock taps
 # The tree balances each SRAM clock against the registers, but an SRAM input needs 50 ps of hold,
 # more than a scan flop's clock-to-output at FF. Each SRAM's own clock gate is therefore moved up
-# the register tree, one buffer at a time, to the tap at which the SRAM clock leads the earliest
-# of the registers that drive its inputs by about sram_clock_lead. That costs setup on the SRAM
-# inputs only, which have most of a cycle to spare, and saves their hold buffers. Arrivals here
-# are the slow corner's, the larger of the two loaded.
+# the register tree, one buffer at a time, to the first tap at which the SRAM clock leads the
+# earliest of the registers that drive its inputs by at least sram_clock_lead. That costs setup
+# on the SRAM inputs only, which have most of a cycle to spare, and saves their hold buffers.
+# The taps lie 40 to 50 ps apart, and the nearer tap short of the lead gave back half of the
+# saving. Arrivals here are the slow corner's, the larger of the two loaded.
 proc earliest_arrival {pins} {
     set earliest 1e9
     foreach pin $pins {
@@ -36,8 +37,6 @@ foreach sram [get_cells -filter "ref_name == $sram_master" *] {
     set target [expr {[earliest_arrival $launch_clocks] - $sram_clock_lead}]
 
     set tap [get_nets -of_objects $gate_clock]
-    set best_tap $tap
-    set best_error [expr {abs([get_property $sram_clock arrival_max_rise] - $target)}]
     while {[get_property $sram_clock arrival_max_rise] > $target} {
         set driver [get_pins -quiet -of_objects $tap -filter "direction == output"]
         if {![llength $driver] || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
@@ -48,17 +47,7 @@ foreach sram [get_cells -filter "ref_name == $sram_master" *] {
         connect_pin [get_full_name $upstream] $gate_clock
         estimate_parasitics -placement
         set tap $upstream
-        set error [expr {abs([get_property $sram_clock arrival_max_rise] - $target)}]
-        if {$error < $best_error} {
-            set best_tap $tap
-            set best_error $error
-        }
-    }
-    if {[get_full_name $tap] ne [get_full_name $best_tap]} {
-        disconnect_pin [get_full_name $tap] $gate_clock
-        connect_pin [get_full_name $best_tap] $gate_clock
-        estimate_parasitics -placement
     }
     puts [format "SRAM clock %s: %.1f ps against %.1f ps for its earliest register, tap %s" $sram_name \
-        [get_property $sram_clock arrival_max_rise] [expr {$target + $sram_clock_lead}] [get_full_name $best_tap]]
+        [get_property $sram_clock arrival_max_rise] [expr {$target + $sram_clock_lead}] [get_full_name $tap]]
 }

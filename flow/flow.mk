@@ -267,6 +267,18 @@ gate-timing:
 	    || { tail -n 20 $(FLOW_BUILD)/logs/gate_timing.log; exit 1; }
 	@head -6 $(CLOCK_REPORT_DIR)/gate_enables_func_ss.txt
 
+# Hold at FF through the RVT XOR2 and XNOR2 cells in sign-off's reading of a finished sign-off
+# run, in both modes. The router does not time one of their FF timing groups.
+XOR_HOLD_RUN ?= $(BUILD)/signoff/$(FLOW_BLOCK)
+xor-hold:
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@for mode in func shift; do \
+	    XOR_HOLD_RUN=$(XOR_HOLD_RUN) XOR_HOLD_MODE=$$mode XOR_HOLD_REPORT=$(CLOCK_REPORT_DIR)/xor_hold_$$mode.txt \
+	        sta -no_init -no_splash -exit $(FLOW_LIB)/xor_hold.tcl > $(FLOW_BUILD)/logs/xor_hold_$$mode.log 2>&1 \
+	        || { tail -n 20 $(FLOW_BUILD)/logs/xor_hold_$$mode.log; exit 1; }; \
+	    grep '^xor_hold:' $(FLOW_BUILD)/logs/xor_hold_$$mode.log; \
+	done
+
 # Early sign-off on the placed layout, in its own folder
 flow-early: $(FLOW_BUILD)/3_place.def
 	signoff run signoff/$(FLOW_BLOCK).toml --early $(FLOW_BUILD)/3_place.def --out $(BUILD)/signoff/$(FLOW_BLOCK).early
@@ -281,4 +293,4 @@ flow-picture:
 	convert $(FLOW_BUILD)/layout.png -colors 64 $(FLOW_BUILD)/layout.png
 
 .PHONY: FORCE synth floorplan pdn place cts groute route finish eco views view-files flow-check floorplan-check flow-ci \
-        floorplan-check-test flow-early flow-picture hold-classes clock-report gate-timing
+        floorplan-check-test flow-early flow-picture hold-classes clock-report gate-timing xor-hold

@@ -434,6 +434,55 @@ The APB master is expected to be reset by ``presetn`` too. A master that keeps
 presenting an access through ``presetn`` makes a new access of it once the
 reset copy ends, and that one acts again.
 
+Clock gates
+-----------
+
+Every clock gate is the wrapper ``ddc_clock_gate``, one ASAP7 ICG cell whose
+test enable is ``scan_en``, so every gate is open in shift. We do not use
+synthesis's own gate inference. Under the register policy that we synthesize
+with, which keeps every register by name, the synthesis manual says that a
+kept register keeps its enable multiplexer and gets no gate, and its options
+name the gate cell but not the pin of its test enable. No trial was run, since
+the wrapper gives a gate whose test enable and name we know. Each gate's enable is a register or a short
+decode of registers and is timed at the gate's own pin. An enable decoded from
+a carrier's decimation phase is registered a cycle ahead, as the halfbands'
+loads are.
+
+The data path's gates stop every register bank that has no new sample: the
+fan-out copy, NCO, mixer and integrators on the carrier's taken sample, the
+combs, halfband lines and MAC stages on the decimation phase, the pairing
+register, the FIFO entries, and each SRAM's clock on its own accesses. From
+release 1.4 the control registers that hold their value for long stretches
+have gates too:
+
+============================================ =========================================== ======
+ Registers                                    Gate open for                               Flops
+============================================ =========================================== ======
+ Carrier configuration (CTRL, DECIM,          a write to a carrier register, or reset     320
+ NCO_FREQ, offsets, SLOT_PERIOD)
+ STATUS of every carrier                      an event, a STATUS write, or reset          16
+ Slot buffer period copy (one a carrier)      a taken strobe, or reset                    60
+ Slot buffer write counters (one a carrier)   a taken sample, a release, the clear, a     72
+                                              disable, or reset
+ Slot buffer read counters and FIFO fill      a release, a read request or a read in      104
+ (one a carrier)                              flight, or reset
+ Output arbiter and skid stage                a push, or reset                            73
+ AXI4-Stream port registers and skid flag     a push, a held skid word, TVALID high, or   70
+                                              reset
+ Bridge read data and error                   an access, or the clk_dsp reset             33
+============================================ =========================================== ======
+
+A gate only stops the clock in cycles in which the register would have kept
+its value anyway, so no register ever holds a different value because of a
+gate. Every register has a synchronous reset or none, so each enable includes
+the unit's reset, or the clear and disable where the register is cleared by
+them. A gate never sits above an SRAM's own gate, because the SRAM clock is
+tapped ahead of its launching registers by walking up the tree through
+buffers alone. The registers left without a gate are the ones whose value is
+decoded again in every cycle (valid and load flags, SRAM enables, the FIFO
+head), counters that run in every cycle of a slot, synchronizers and resets,
+and the link port register, which takes the link bus in every cycle.
+
 RTL freeze
 ==========
 
@@ -442,7 +491,9 @@ outline has not moved since. Two later RTL changes came from the second
 review of the plan (Design review, Second review of the plan): the offset
 and period pair with the period floor of 1,024, and the discard of samples
 until the first strobe after an enable. They added 60 registers and moved the
-standard-cell area by 0.5%, inside the frozen outline.
+standard-cell area by 0.5%, inside the frozen outline. Release 1.4 adds the
+control registers' clock gates, with no change to the function, the ports or
+the outline.
 
 Floorplan
 =========

@@ -441,3 +441,62 @@ The reviewer also noted that in a clean ``make signoff`` the ECO stage runs befo
 sign-off has extracted the 1.2 layout, so the stage judges timing with the flow's own
 extraction, and any correction of it belongs in the ECO stage's script. The gate can sit in
 the register file, where spares lie within about 15 um, rather than at the slot buffer.
+
+Release 1.4
+===========
+
+Release 1.4 is a new layout of the release 1.3 function with finer clock gating, for
+full-load power. Its plan was given, with the requirements and the released project, to one
+reviewer who had no part in it. The findings were checked against the project's files and the
+plan was corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A new gate can hold a register out of its synchronous reset. A STATUS
+       gate enabled by an event or a clear, registered a cycle ahead, starts a
+       reset closed from a random state and stays closed once its enable
+       register has reset, so STATUS keeps random bits. An invariant proved in
+       reachable states from reset would not see it.
+     - serious
+     - Every new enable includes its unit's reset or clear. An enable
+       registered ahead takes its reset term one stage earlier, and the reset's
+       minimum length is checked against that stage. The RTL proof starts from
+       any state and runs through reset cycles.
+     - The locked testbench's reset runs from a random start state;
+       ``make rtl-equiv`` and its twin whose enable leaves out the reset.
+   * - Every register cannot be matched by name once a late enable is
+       registered a cycle ahead, as the halfbands' ``presum_load``,
+       ``product_load`` and ``acc_load`` are. The new enable flop has no 1.3
+       counterpart, so the proof fails a correct design, or leaves the flop
+       free and is refuted or undecided.
+     - serious
+     - Every 1.3 register is matched by name. The enable registers that only
+       1.4 has are listed, and each is proved equal to its decode of the
+       matched state within the same inductive invariant.
+     - ``make rtl-equiv`` and its twin with one wrong early decode.
+   * - Inferred gates may never appear, or never shift. The synthesis script
+       keeps every register with its enable, under which inference may gate
+       nothing, and no option names the gate's test pin. A group gated with its
+       test enable low never shifts, and the scan shift run fails on its chain.
+     - medium
+     - New gates go through the clock gate wrapper, with the test enable on
+       ``scan_en``. Inference only if a synthesis trial before any RTL change
+       shows that it gates kept registers with the test enable on ``scan_en``.
+     - The scan shift run, and its twin with one new gate's test enable tied
+       low.
+   * - A new gate above an SRAM's own gate breaks the SRAM clock lead. The tap
+       walk of the clock script moves the SRAM gate up through buffers only and
+       stops at any other cell, so the SRAM clock no longer leads its launching
+       registers and its inputs need hold buffers again (466 in release 1.1,
+       82 in 1.2).
+     - medium
+     - No new gate above an SRAM's own gate, unless the tap walk is first
+       extended through it. The SRAM-input hold buffer count goes into the run
+       record's before-and-after table.
+     - The release run's hold buffer counts and hold at FF.

@@ -28,3 +28,7 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 027,2026-12-26,f546f0a,7_eco,24.4,0.0,7.1,0,0,9195.5,56828,timing of run 026's layout against sign-off in functional mode: flow 13.2 ps at SS; 24.6 ps with joint-input timing off (11.4 ps); 27.2 ps on sign-off's extraction as well (2.6 ps); sign-off 27.2 ps; tools/timing.tcl written for the ECO stage; layout unchanged
 028,2026-12-26,7f3a448,8_eco,24.6,0.0,7.1,0,0,9195.5,56828,release 1.3 metal-only ECO on run 026's layout in the working build: 9 spares wired in and 25 nets routed again; 0 cells added removed moved or resized; recorded by signoff run signoff/ddc_eco.toml --record: SIGNOFF PASS (30 passed; faults 4 of 4) with setup +27.2 ps (SS) and hold +7.0 ps (FF); ECO own checks and twins as they must be
 029,2026-12-26,5effece,8_eco,24.6,0.0,7.1,0,0,9195.5,56828,release 1.3 from a fresh clone with an empty build folder (make signoff RELEASE=1): release 1.2 database rebuilt byte for byte as run 026 and the ECO as run 028; SIGNOFF PASS with --release on ddc (30 passed; faults 17 of 17; record 17 of 17) and ddc_eco (31 passed; faults 4 of 4; record 17 of 17; 0 cells changed; 25 nets rerouted); own checks and twins on both layouts as they must be; make eco-equiv afterwards: equivalent; 119 minutes
+030,2026-12-26,0a4dde5,8_eco,24.6,0.0,7.1,0,0,9195.5,56828,clock edges against value changes by register group on run 029's release 1.3 layout and workload activity (make clock-activity): 1100 of 11444 clk_dsp registers never gated; 6.04 mW in clock pins and 3.14 mW of tree behind them; 5.81 mW on edges that change nothing (2.28 mW in never-gated groups); layout unchanged
+031,2026-12-26,a9822ba,8_eco,24.6,0.0,7.1,0,0,9195.5,56828,FF hold through the 1850 RVT XOR2/XNOR2 cells of release 1.3: sign-off's timer +14.8 ps (func and shift; XOR2x2 _089738_ into u_hb1.acc_i[0]) against the router's +14.8 ps; the FF RVT file's unconditional A/B-to-Y groups that the router drops cost up to 9.9 ps at 287 endpoints in sign-off (least +47.8 ps); the router cannot map them; layout unchanged
+032,2026-12-26,97c4a39,7_eco,17.5,0.0,6.0,0,0,9173.3,56595,first release 1.4 layout (17 new clock gates) in the working build: sign-off slack run setup +26.5 ps (SS) and hold +5.9 ps (FF) and +19.0 ps (SS); full load 26.564 mW at TT with idle 6.85% and partial 19.05%; 352 registers never gated; SRAM taps short of the 70 ps lead (38 to 66 ps) and 176 SRAM-input hold buffers (497 in all)
+033,2026-12-26,58077fa,7_eco,20.1,0.0,6.9,0,0,9169.0,56593,release 1.4 layout with the SRAM taps at the first net past the 70 ps lead (98 to 131 ps) built again from the clock tree in the working build; make signoff RECORD=1: 28 checks passed and runs/signoff.csv written with setup +29.4 ps (SS) and hold +6.9 ps (FF); faults 17 of 18 because fault_disable_cuts_slot no longer applied to the gated read counter (rebased and caught alone afterwards); 26.565 mW at TT with idle 6.88% and partial 19.12%; 274 hold buffers (0 on SRAM inputs); own checks and twins as they must be

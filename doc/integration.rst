@@ -8,7 +8,46 @@ on the instance. This note says what the chip integrator needs beyond the ports 
 registers (Riverview DDC: ports and registers) and the plan (Riverview DDC: the plan).
 Every figure here names the run that gave it. The runs are listed in ``runs/runs.csv``
 with their commits. The release runs are run 010 (release 1.0), run 012 (release 1.1),
-run 026 (release 1.2) and run 029 (release 1.3).
+run 026 (release 1.2), run 029 (release 1.3) and run 034 (release 1.4).
+
+What changed in release 1.4
+===========================
+
+Release 1.4 is a new layout of the release 1.3 function with 17 more clock gates inside the
+block, for lower full-load power. Nothing changes at the pins:
+
+- Ports, pin places and layers, outline, supply straps, orientations, clocks, modes, port
+  budgets and the register map are those of release 1.3, and ID still reads 0x0DDC0304. The
+  LEF is the same abstract.
+- Every cell is placed afresh, so the GDS, netlist, SPEF, timing models, scan DEF and table
+  and the spare table are all new. Patterns must be generated again from the release 1.4
+  scan DEF and table. The chains keep their ports and lengths (table below), and every new
+  gate is open in shift, since its test enable is ``scan_en``.
+- ``ddc_spares.txt`` lists the 990 spare cells of the new layout, on release 1.2's grid of
+  clusters, all free.
+- Timing inside the block is closed with setup +29.4 ps at SS and hold +6.9 ps at FF and
+  +21.5 ps at SS (sign-off, run 033), against +27.2, +7.0 and +22.0 ps in release 1.3. The
+  clk_dsp insertion at SS is 138.2 to 278.3 ps in the views, the early end being the SRAM
+  clocks, which are now tapped at the tree's root net. The views check passes with every
+  timing figure within 0.5 ps and every pin capacitance equal (run 033).
+- Full-load standard-cell power at TT is 26.57 mW (27.75 in release 1.3), and idle and
+  partial-load power are 1.83 and 5.08 mW, 6.9% and 19.1% of it (run 033, ``make
+  power-ratio``). The SRAM figures are estimates, as before.
+
+The scan chains of release 1.4:
+
+======= ========= ======== =================== ===========
+ Chain   Clock     Length   scan_out polarity   Inverters
+======= ========= ======== =================== ===========
+ 0       clk_dsp   1634     same                12
+ 1       clk_dsp   1635     inverted            14
+ 2       clk_dsp   1635     inverted            18
+ 3       clk_dsp   1635     inverted            34
+ 4       clk_dsp   1635     inverted            18
+ 5       clk_dsp   1635     inverted            14
+ 6       clk_dsp   1635     inverted            16
+ 7       pclk      88       same                0
+======= ========= ======== =================== ===========
 
 What changed in release 1.3
 ===========================

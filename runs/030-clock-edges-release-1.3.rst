@@ -36,9 +36,11 @@ registers are left out. The registers' clock pins draw 6.04 mW and their share o
 Groups ranked by unchanged power
 ================================
 
-The first 24 groups of 162. In the gated groups the unchanged edges are bits of arithmetic
-words whose value is data-dependent in every cycle that the gate passes (an integrator's
-upper bits, a delay line's equal samples), which no enable can foresee.
+The whole table of 162 groups is ``runs/030-clock-activity-1.3.tsv``, and release 1.4's
+(run 033) is ``runs/033-clock-activity-1.4.tsv``. Below are the first 24 groups. In the
+gated groups the unchanged edges are bits of arithmetic words whose value is data-dependent
+in every cycle that the gate passes (an integrator's upper bits, a delay line's equal
+samples), which no enable can foresee.
 
 ========================================= ====== ====== ====== ======= ======= ======= =========
  Group                                     regs   never  edges  changes clock   tree    unchanged

@@ -102,6 +102,7 @@ standard cells only.
  Hold buffers                             448, 0.071 mW        274, 0.067 mW
  SRAM-input hold buffers                  82                   0
  Scan-hop hold buffers                    72                   58
+ Registers (clk_dsp and pclk)             11,532               11,532
  Never-gated clk_dsp registers            1,100 of 11,444      352 of 11,444
  Setup at SS, functional and shift        +27.2 ps, +3.90 ns   +29.4 ps, +4.08 ns
  Hold at SS, both modes                   +22.0 ps             +21.5 ps
@@ -127,11 +128,12 @@ shares the rest:
 ============================ ============= =============
 
 The new gates cut the registers' clock pins by 0.87 mW and the tree by 0.22 mW, although
-the tree has 46 more buffers for the branches behind them. The tree builder's skew at its
-bound reads 21.4 ps, against 17.7 ps in release 1.3. Sign-off's ``clocks`` check on run 033
-reads a port register skew of 10.9 ps at SS (11.5 ps in release 1.3, limit 47 ps) and a
-clock pin slew of 37.9 ps at TT (39.4 ps, own limit 60 ps), the worst at a slot buffer
-period register behind a new gate.
+the tree has 46 more buffers for the branches behind them. The tree builder reports 21.4 ps
+of skew for ``clk_dsp`` at its 15 ps bound, against 17.7 ps in release 1.3, and accepts the
+tree in both. That figure is not judged. Sign-off's ``clocks`` check on run 033 reads a port
+register skew of 10.9 ps at SS (11.5 ps in release 1.3, limit 47 ps) and a clock pin slew of
+37.9 ps at TT (39.4 ps, limit 60 ps), the worst at a slot buffer period register behind a
+new gate.
 
 Hold at FF through the RVT XOR2 and XNOR2 cells
 ===============================================

@@ -248,6 +248,7 @@ set file [open $output.registers w]
 puts $file [join $register_lines \n]
 close $file
 set file [open $output w]
+puts $file "# Written by flow/lib/clock_activity.tcl (make clock-activity)"
 puts $file "# layout $::env(POWER_DEF), activity $::env(POWER_ACTIVITY), TT"
 puts $file "# clk_dsp toggle density [format %.4g $root_density] per s"
 dict for {port count} $other_clock {

@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Run 031: the RVT XOR2 and XNOR2 arcs at FF
-=========================================
+==========================================
 
 At every load of the FF corner the router warns that it drops a timing group of the RVT
 XOR2x1, XOR2x2, XNOR2x1 and XNOR2x2 cells (1,850 cells in release 1.3). We looked at what

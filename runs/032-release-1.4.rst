@@ -143,10 +143,27 @@ repair cannot see their fastest edges. ``make xor-hold`` on run 033's sign-off r
 worst hold at FF through them at +18.58 ps in both modes, over 1,520 endpoints that 1,774
 such cells reach, against +6.9 ps over all endpoints (+14.8 ps in release 1.3).
 
+Run 034, the release
+====================
+
+``make signoff RELEASE=1`` from a fresh clone of commit 1f96ebd with an empty build folder
+(a copy of the lock beside it) rebuilt the layout with a final DEF byte-identical to run
+033's and ended::
+
+    PASS  faults       18 of 18 items passed, 1584 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ddc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    exit 0 after 5355 s
+
+The own checks and their twins passed in the same make, among them ``rtl-equiv`` and both
+its twins, the scan shift run and its three twins, and the power ratios, whose figures are
+run 033's to the microwatt. CI (``.ci/run`` in a fresh clone with an empty HOME) passed at
+commit 58077fa, the last code commit before the release commit, in 15.7 minutes.
+
 Not checked
 ===========
 
 - The idle and partial runs were not broken down by group.
-- Only the working build's runs 032 and 033 were measured for the tables. Run 034 signs off
-  the same commit's layout from a clean checkout.
+- The tables were measured on run 033 in the working build. Run 034's layout is the same
+  DEF, and its sign-off figures and power ratios were compared, not its breakdown.
 - The figures of the SRAMs rest on their typical-only view and are estimates.

@@ -32,3 +32,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 031,2026-12-26,a9822ba,8_eco,24.6,0.0,7.1,0,0,9195.5,56828,FF hold through the 1850 RVT XOR2/XNOR2 cells of release 1.3: sign-off's timer +14.8 ps (func and shift; XOR2x2 _089738_ into u_hb1.acc_i[0]) against the router's +14.8 ps; the FF RVT file's unconditional A/B-to-Y groups that the router drops cost up to 9.9 ps at 287 endpoints in sign-off (least +47.8 ps); the router cannot map them; layout unchanged
 032,2026-12-26,97c4a39,7_eco,17.5,0.0,6.0,0,0,9173.3,56595,first release 1.4 layout (17 new clock gates) in the working build: sign-off slack run setup +26.5 ps (SS) and hold +5.9 ps (FF) and +19.0 ps (SS); full load 26.564 mW at TT with idle 6.85% and partial 19.05%; 352 registers never gated; SRAM taps short of the 70 ps lead (38 to 66 ps) and 176 SRAM-input hold buffers (497 in all)
 033,2026-12-26,58077fa,7_eco,20.1,0.0,6.9,0,0,9169.0,56593,release 1.4 layout with the SRAM taps at the first net past the 70 ps lead (98 to 131 ps) built again from the clock tree in the working build; make signoff RECORD=1: 28 checks passed and runs/signoff.csv written with setup +29.4 ps (SS) and hold +6.9 ps (FF); faults 17 of 18 because fault_disable_cuts_slot no longer applied to the gated read counter (rebased and caught alone afterwards); 26.565 mW at TT with idle 6.88% and partial 19.12%; 274 hold buffers (0 on SRAM inputs); own checks and twins as they must be
+034,2026-12-26,1f96ebd,7_eco,20.1,0.0,6.9,0,0,9169.0,56593,release 1.4 from a fresh clone with an empty build folder (make signoff RELEASE=1): final DEF byte-identical to run 033; SIGNOFF PASS with --release (30 passed; faults 18 of 18; record 17 of 17); own checks and damaged twins as they must be (rtl-equiv and its two twins included); 26.565 mW with idle 6.88% and partial 19.12%; 89 minutes

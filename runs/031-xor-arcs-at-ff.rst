@@ -10,8 +10,8 @@ hold at FF on the release 1.3 layout.
 Cause
 =====
 
-The platform's ``asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz`` is a link to a later issue,
-``asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407``, characterized with a newer Liberate than the
+The platform's ``asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz`` is a link to a later version,
+``asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407``, characterized years after the
 rest of the kit. In it, each input of an XOR2 or XNOR2 cell has three timing groups to
 ``Y``: the two conditional ones that every other library has (for XOR2x1 and input A,
 ``when : "!B"`` positive unate and ``when : "B"`` negative unate) and a third with no

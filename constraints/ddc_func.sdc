@@ -1,12 +1,4 @@
-# Functional mode
+# Functional mode of the 1.0625 GHz grade (clk_dsp 941 ps)
 
 set clk_dsp_period 941
-set pclk_period 10000
-source [file join [file dirname [info script]] ddc_clocks.sdc]
-
-# In functional operation scan_en and test_mode are tied low by the integrator, so every
-# scan multiplexer selects D and every clock gate follows its enable.
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-
-source [file join [file dirname [info script]] ddc_boundary.sdc]
-source [file join [file dirname [info script]] ddc_ports.sdc]
+source [file join [file dirname [info script]] ddc_func_common.sdc]

@@ -1,23 +1,29 @@
-# Port budgets by interface, counted from the mean clock arrival at the registers
+# Port budgets by interface, counted from the mean clock arrival at the registers. The clk_dsp
+# budgets are shares of the period that the mode file sets (link 65%, AXI4-Stream 40%, frame
+# strobe 45%), rounded up to the next ps, so that each grade keeps the same shares: 612, 377
+# and 424 ps at 941 ps; 529, 326 and 367 ps at 813.8 ps.
 
 source /opt/signoff/sdc.tcl
 set dsp_edge [at_mean_arrival clk_dsp]
 set apb_edge [at_mean_arrival pclk]
+set link_budget [expr {ceil(0.65 * $clk_dsp_period)}]
+set axis_budget [expr {ceil(0.40 * $clk_dsp_period)}]
+set strobe_budget [expr {ceil(0.45 * $clk_dsp_period)}]
 
 # Link, west edge
-set_input_delay {*}$dsp_edge -max 612 [get_ports {link_data[*] link_valid}]
+set_input_delay {*}$dsp_edge -max $link_budget [get_ports {link_data[*] link_valid}]
 set_input_delay {*}$dsp_edge -min 0 [get_ports {link_data[*] link_valid}]
-set_output_delay {*}$dsp_edge -max 612 [get_ports link_resync]
+set_output_delay {*}$dsp_edge -max $link_budget [get_ports link_resync]
 set_output_delay {*}$dsp_edge -min 0 [get_ports link_resync]
 
 # AXI4-Stream master, east edge
-set_input_delay {*}$dsp_edge -max 376 [get_ports m_axis_tready]
+set_input_delay {*}$dsp_edge -max $axis_budget [get_ports m_axis_tready]
 set_input_delay {*}$dsp_edge -min 0 [get_ports m_axis_tready]
-set_output_delay {*}$dsp_edge -max 376 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tdest[*] m_axis_tuser m_axis_tlast}]
+set_output_delay {*}$dsp_edge -max $axis_budget [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tdest[*] m_axis_tuser m_axis_tlast}]
 set_output_delay {*}$dsp_edge -min 0 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tdest[*] m_axis_tuser m_axis_tlast}]
 
 # Frame strobe, north edge
-set_input_delay {*}$dsp_edge -max 424 [get_ports frame_strobe]
+set_input_delay {*}$dsp_edge -max $strobe_budget [get_ports frame_strobe]
 set_input_delay {*}$dsp_edge -min 0 [get_ports frame_strobe]
 
 # APB3 slave, north edge

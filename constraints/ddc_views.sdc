@@ -1,9 +1,4 @@
-# Timing views: functional clocks and port budgets, without the boundary file
+# Timing views of the 1.0625 GHz grade (clk_dsp 941 ps)
 
-# The timing model counts a clock port's driving cell into every arc, so the views are written
-# without set_driving_cell, and their tables carry the load. The enables are left free, as in the
-# layout constraints, so the scan ports keep their arcs.
 set clk_dsp_period 941
-set pclk_period 10000
-source [file join [file dirname [info script]] ddc_clocks.sdc]
-source [file join [file dirname [info script]] ddc_ports.sdc]
+source [file join [file dirname [info script]] ddc_views_common.sdc]

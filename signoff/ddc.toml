@@ -1,10 +1,17 @@
+# Sign-off of the 1.0625 GHz grade (clk_dsp 941 ps). The planted faults are the design's, not a
+# grade's, and run here only; ddc_fast.toml signs off the same layout at 1.2288 GHz.
 include = ["signoff/ddc.limits.toml", "signoff/ddc_common.toml"]
 design = "design.json"
 
-[files]
-synth = "build/synth/ddc.v"
-def = "build/flow/ddc/7_eco.def"
-gds = "build/flow/ddc/7_eco.gds"
+# Modes of the 1.0625 GHz grade
+[[mode]]
+name = "func"
+sdc = ["constraints/ddc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ddc_shift.sdc"]
+
 
 # Planted faults
 

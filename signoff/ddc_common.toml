@@ -1,15 +1,13 @@
-# Modes, port budgets, scan, crossings and power of the block, shared by the release
-# configuration and that of a functional ECO on its layout
+# Port budgets, scan, crossings and power of the block, shared by the configurations of both
+# speed grades (1.0625 GHz in ddc.toml, 1.2288 GHz in ddc_fast.toml), which name their own modes
+# and functional constraints
 patience = 3
 
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/ddc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ddc_shift.sdc"]
+# One layout serves both grades
+[files]
+synth = "build/synth/ddc.v"
+def = "build/flow/ddc/7_eco.def"
+gds = "build/flow/ddc/7_eco.gds"
 
 # Port drive and load at the integrator's edge
 [[timing.port]]
@@ -18,31 +16,32 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 # Scan and test ports in functional mode: 40% of the clock that times them, as constraints
-# give the other ports (376 ps of clk_dsp; chain 7 has 4 ns of pclk)
+# give the other ports (376.4 ps of clk_dsp at 941 ps, 325.5 ps at 813.8 ps; chain 7 has 4 ns of
+# pclk). Stated as a share, so that one entry serves both grades.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.376]
-output_ns = [0.0, 0.376]
+input_pct = [0, 40]
+output_pct = [0, 40]
 
 [[timing.port]]
 name = "test_mode"
 modes = ["func"]
-input_ns = [0.0, 0.376]
+input_pct = [0, 40]
 
 # Shift mode: the tester runs both clocks at 100 MHz and gives the scan ports 40% of that
-# period, 4 ns. The other ports keep their functional budgets.
+# period, 4 ns. The other ports keep their functional shares of the shift period, at least 40%.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_pct = [0, 40]
+output_pct = [0, 40]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 0.376]
-output_ns = [0.0, 0.376]
+input_pct = [0, 40]
+output_pct = [0, 40]
 
 [[macro]]
 name = "fakeram_256x64"

@@ -13,16 +13,19 @@ include eco/eco.mk
 include formal/rtl_equiv.mk
 
 SIGNOFF_CONFIG = signoff/ddc.toml
+# The 1.2288 GHz grade: the same layout, its own limits, design file and functional constraints
+SIGNOFF_FAST_CONFIG = signoff/ddc_fast.toml
 
 # Hand-off: layout views and the power reports of idle, one-carrier and full load
-all: views power-ratio
+all: views power-ratio power-ratio-fast
 
 # Checks run on every landing. Sign-off's bench, coverage and mutant checks take most of the
 # time, building the testbench for each, so the layout checks run beside them.
 ci:
 	$(MAKE) -j4 ci-checks
 
-ci-checks: model-check ci-signoff flow-ci equiv-ci ci-early floorplan-check-test rtl-checks
+ci-checks: model-check ci-signoff flow-ci equiv-ci ci-early ci-early-fast grade-design-check floorplan-check-test \
+        rtl-checks
 
 model-check: vectors-check
 	$(PYTHON_EXE) model/gen_sincos_table.py --check
@@ -33,6 +36,18 @@ ci-signoff:
 
 ci-early: $(FLOW_BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def --out $(BUILD)/signoff/early
+
+ci-early-fast: $(FLOW_BUILD)/3_place.def
+	signoff run $(SIGNOFF_FAST_CONFIG) --early $(FLOW_BUILD)/3_place.def --out $(BUILD)/signoff/early_fast
+
+# Each grade's design file is design.json with only clk_dsp's period changed. The check must
+# fail on design.json read as the 1.2288 GHz grade's file.
+grade-design-check:
+	$(PYTHON_EXE) signoff/grade_design.py --period-ns 0.941 --out design.json --check
+	$(PYTHON_EXE) signoff/grade_design.py --period-ns 0.8138 --out design_fast.json --check
+	@if $(PYTHON_EXE) signoff/grade_design.py --period-ns 0.8138 --out design.json --check; then \
+	    echo "the grade check passed design.json as the 1.2288 GHz grade's file"; exit 1; fi
+	@echo "the grade check failed on design.json as the 1.2288 GHz grade's file, as it must"
 
 # Full sign-off from a clean build: every stage and the closing timing ECO, the command, and the
 # project's own checks on the layout. RECORD=1 renews runs/signoff.csv from the run. RELEASE=1
@@ -48,12 +63,15 @@ SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)
 signoff: eco views
 	$(MAKE) -j6 signoff-runs own-checks
 
+# Both grades sign off the one layout, one after the other.
 signoff-runs:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ddc
+	signoff run $(SIGNOFF_FAST_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ddc_fast
 
 # Checks of a routed layout and their damaged twins, which an ECO's layout runs too, and the
 # twins of the placement-stage checks, which only the release's own placed layout has
-layout-checks: scan-shift reset-x vt-mix power-ratio scan-shift-bad reset-x-bad views-check-bad scan-chains-bad
+layout-checks: scan-shift reset-x vt-mix power-ratio power-ratio-fast scan-shift-bad reset-x-bad views-check-bad \
+        scan-chains-bad
 
 placement-checks: floorplan-check-test equiv-ci-bad
 
@@ -62,5 +80,5 @@ rtl-checks: rtl-equiv rtl-equiv-bad
 
 own-checks: layout-checks placement-checks rtl-checks
 
-.PHONY: all ci ci-checks model-check ci-signoff ci-early signoff signoff-runs layout-checks \
+.PHONY: all ci ci-checks model-check ci-signoff ci-early ci-early-fast grade-design-check signoff signoff-runs layout-checks \
         placement-checks rtl-checks own-checks

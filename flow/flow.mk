@@ -113,14 +113,22 @@ $(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/7_eco.def $(FLOW_BUILD)/7_eco.v $(FLOW_BUI
 VIEWS_DIR = $(BUILD)/views
 VIEW_STAGE = $(if $(wildcard $(FLOW_BUILD)/7_eco.odb),7_eco,6_final)
 VIEW_CORNERS = ss ff
-VIEW_MODES = func shift
+VIEW_MODES = func fast_func shift
 export VIEWS_DIR VIEW_STAGE
-export VIEW_SDC = constraints/$(FLOW_BLOCK)_views.sdc
+# Speed grades by their name part in the views: none for 1.0625 GHz, _fast for 1.2288 GHz. Each
+# has Liberty at both corners from its own views constraints, and its functional SDC.
+VIEW_GRADES = plain _fast
+view_grade = $(filter-out plain,$(1))
+VIEW_LIBS = $(foreach grade,$(VIEW_GRADES),$(VIEW_CORNERS:%=$(call view_grade,$(grade))_%.lib))
+# clk_dsp period of each grade in ps, from its design file
+VIEW_PERIOD_PS = $(shell $(PYTHON_EXE) -c 'import json; print(round(1000 * json.load(open("$(1)"))["clocks"][0]["period_ns"], 3))')
+VIEW_DESIGN_plain = design.json
+VIEW_DESIGN__fast = design_fast.json
 
 $(VIEWS_DIR)/views.md5: $(FLOW_BUILD)/$(VIEW_STAGE).odb $(FLOW_BUILD)/$(VIEW_STAGE).gds $(FLOW_BUILD)/$(VIEW_STAGE).spef \
         $(FLOW_LIB)/model.tcl $(FLOW_LIB)/abstract.tcl $(FLOW_LIB)/modes.tcl $(STAGE_COMMON) FORCE
 	$(call stamp,$(PNR_RUN) $(VIEW_STAGE))
-$(addprefix $(VIEWS_DIR)/$(FLOW_BLOCK),.gds .lef .v .spef $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc)) &: $(VIEWS_DIR)/views.md5
+$(addprefix $(VIEWS_DIR)/$(FLOW_BLOCK),.gds .lef .v .spef $(VIEW_LIBS) $(VIEW_MODES:%=_%.sdc)) &: $(VIEWS_DIR)/views.md5
 	@mkdir -p $(FLOW_BUILD)/logs
 	@echo "views of $(VIEW_STAGE)"
 	@cp $(FLOW_BUILD)/$(VIEW_STAGE).gds $(VIEWS_DIR)/$(FLOW_BLOCK).gds
@@ -128,10 +136,11 @@ $(addprefix $(VIEWS_DIR)/$(FLOW_BLOCK),.gds .lef .v .spef $(VIEW_CORNERS:%=_%.li
 	@cp $(FLOW_BUILD)/$(VIEW_STAGE)_spares.txt $(VIEWS_DIR)/$(FLOW_BLOCK)_spares.txt
 	@$(PNR_RUN) $(FLOW_LIB)/abstract.tcl > $(FLOW_BUILD)/logs/abstract.log 2>&1 \
 	    || { tail -n 30 $(FLOW_BUILD)/logs/abstract.log; exit 1; }
-	@for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner $(PNR_RUN) $(FLOW_LIB)/model.tcl > $(FLOW_BUILD)/logs/model_$$corner.log 2>&1 \
-	        || { tail -n 30 $(FLOW_BUILD)/logs/model_$$corner.log; exit 1; }; \
-	done
+	@for grade in $(foreach grade,$(VIEW_GRADES),'$(call view_grade,$(grade))'); do for corner in $(VIEW_CORNERS); do \
+	    VIEW_GRADE=$$grade VIEW_SDC=constraints/$(FLOW_BLOCK)$${grade}_views.sdc VIEW_CORNER=$$corner \
+	        $(PNR_RUN) $(FLOW_LIB)/model.tcl > $(FLOW_BUILD)/logs/model$${grade}_$$corner.log 2>&1 \
+	        || { tail -n 30 $(FLOW_BUILD)/logs/model$${grade}_$$corner.log; exit 1; }; \
+	done; done
 	@for mode in $(VIEW_MODES); do \
 	    VIEW_MODE=$$mode $(PNR_RUN) $(FLOW_LIB)/modes.tcl > $(FLOW_BUILD)/logs/modes_$$mode.log 2>&1 \
 	        || { tail -n 30 $(FLOW_BUILD)/logs/modes_$$mode.log; exit 1; }; \
@@ -144,9 +153,11 @@ $(addprefix $(VIEWS_DIR)/$(FLOW_BLOCK),.gds .lef .v .spef $(VIEW_CORNERS:%=_%.li
 # supply pins to the routed layout, which is timed flat from the views' own constraints, and the
 # LEF's symmetry to the orientations that the integration notes allow. It checks the views as
 # they stand and rebuilds nothing. The defaults below check build/views.
+# VIEW_CHECK_GRADE (plain or _fast) names the grade whose Liberty and constraints are read.
+VIEW_CHECK_GRADE = plain
 VIEW_CHECK_VIEWS = $(VIEWS_DIR)
-VIEW_CHECK_DIR = $(FLOW_BUILD)/views_check
-VIEW_CHECK_RST = $(VIEWS_DIR)/views_check.rst
+VIEW_CHECK_DIR = $(FLOW_BUILD)/views_check$(call view_grade,$(VIEW_CHECK_GRADE))
+VIEW_CHECK_RST = $(VIEWS_DIR)/views_check$(call view_grade,$(VIEW_CHECK_GRADE)).rst
 VIEW_CHECK_NOTES = doc/integration.rst
 VIEW_CHECK_TIMEOUT = 900
 
@@ -158,11 +169,16 @@ views-check:
 	@$(PYTHON_EXE) $(FLOW_LIB)/check_views.py netlist --interface doc/interface.rst --out $(VIEW_CHECK_DIR)
 	@for side in flat chip; do for corner in $(VIEW_CORNERS); do \
 	    VIEW_CHECK=$$side VIEW_CORNER=$$corner VIEWS_DIR=$(VIEW_CHECK_VIEWS) VIEW_CHECK_DIR=$(VIEW_CHECK_DIR) \
+	    VIEW_GRADE='$(call view_grade,$(VIEW_CHECK_GRADE))' \
+	    VIEW_SDC=constraints/$(FLOW_BLOCK)$(call view_grade,$(VIEW_CHECK_GRADE))_views.sdc \
+	    VIEW_PERIOD_PS=$(call VIEW_PERIOD_PS,$(VIEW_DESIGN_$(VIEW_CHECK_GRADE))) \
 	        timeout $(VIEW_CHECK_TIMEOUT) $(PNR_RUN) $(FLOW_LIB)/check_views.tcl > $(VIEW_CHECK_DIR)/$${side}_$$corner.log 2>&1 \
 	        || { tail -n 30 $(VIEW_CHECK_DIR)/$${side}_$$corner.log; echo "views check: the $$side session at $$corner failed"; exit 1; }; \
 	done; done
 	@$(PYTHON_EXE) $(FLOW_LIB)/check_views.py compare --interface doc/interface.rst --notes $(VIEW_CHECK_NOTES) \
-	    --views $(VIEW_CHECK_VIEWS) --work $(VIEW_CHECK_DIR) --layout $(FLOW_BUILD)/$(VIEW_STAGE).def --rst $(VIEW_CHECK_RST)
+	    --views $(VIEW_CHECK_VIEWS) --work $(VIEW_CHECK_DIR) --layout $(FLOW_BUILD)/$(VIEW_STAGE).def --rst $(VIEW_CHECK_RST) \
+	    --grade='$(call view_grade,$(VIEW_CHECK_GRADE))'
+
 
 # The check must fail on each damaged copy of the views that tests/cases/damaged_views.py makes:
 # a pin moved, an arc shifted by 30 ps, the LEF's symmetry dropped or widened, a reset arc
@@ -204,7 +220,8 @@ eco: $(FLOW_BUILD)/7_eco.gds
 views:
 	@$(MAKE) --no-print-directory view-files
 	@$(MAKE) --no-print-directory scan-chains
-	@$(MAKE) --no-print-directory views-check
+	@$(MAKE) --no-print-directory views-check VIEW_CHECK_GRADE=plain
+	@$(MAKE) --no-print-directory views-check VIEW_CHECK_GRADE=_fast
 view-files: $(VIEWS_DIR)/$(FLOW_BLOCK).gds
 
 # Checks
@@ -279,6 +296,22 @@ xor-hold:
 	    grep '^xor_hold:' $(FLOW_BUILD)/logs/xor_hold_$$mode.log; \
 	done
 
+# Setup endpoints of a sign-off run's timing below a slack (by default the failing ones), by path
+# class, with each class's worst path, at a grade's functional constraints (by default the
+# 1.2288 GHz grade's, on the run's SS files)
+PATH_CLASS_RUN ?= $(BUILD)/signoff/$(FLOW_BLOCK)_fast
+PATH_CLASS_SDC ?= constraints/$(FLOW_BLOCK)_fast_func.sdc
+PATH_CLASS_NAME ?= func_ss
+PATH_CLASS_SLACK_MAX ?= 0
+path-classes:
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@PATH_CLASS_RUN=$(PATH_CLASS_RUN) PATH_CLASS_SLACK_MAX=$(PATH_CLASS_SLACK_MAX) PATH_CLASS_MODE=func PATH_CLASS_CORNER=SS PATH_CLASS_SDC=$(PATH_CLASS_SDC) \
+	    PATH_CLASS_OUT=$(CLOCK_REPORT_DIR)/path_classes_$(PATH_CLASS_NAME) \
+	    sta -no_init -no_splash -exit $(FLOW_LIB)/path_classes.tcl > $(FLOW_BUILD)/logs/path_classes.log 2>&1 \
+	    || { tail -n 20 $(FLOW_BUILD)/logs/path_classes.log; exit 1; }
+	@grep '^path_classes:' $(FLOW_BUILD)/logs/path_classes.log
+	@column -t -s "$$(printf '\t')" $(CLOCK_REPORT_DIR)/path_classes_$(PATH_CLASS_NAME).classes.tsv | cut -c 1-160
+
 # Early sign-off on the placed layout, in its own folder
 flow-early: $(FLOW_BUILD)/3_place.def
 	signoff run signoff/$(FLOW_BLOCK).toml --early $(FLOW_BUILD)/3_place.def --out $(BUILD)/signoff/$(FLOW_BLOCK).early
@@ -293,4 +326,4 @@ flow-picture:
 	convert $(FLOW_BUILD)/layout.png -colors 64 $(FLOW_BUILD)/layout.png
 
 .PHONY: FORCE synth floorplan pdn place cts groute route finish eco views view-files flow-check floorplan-check flow-ci \
-        floorplan-check-test flow-early flow-picture hold-classes clock-report gate-timing xor-hold
+        floorplan-check-test flow-early flow-picture hold-classes clock-report gate-timing xor-hold path-classes

@@ -12,6 +12,14 @@ DFT_DIR ?= build/dft
 DFT_TIMEOUT ?= 1800
 POWER_TIMEOUT ?= 7200
 POWER_SDC ?= constraints/ddc_func.sdc
+# clk_dsp period of a grade in ns, from its design file; $(call grade_period_ns,FILE)
+grade_period_ns = $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("$(1)"))["clocks"][0]["period_ns"])')
+# The power runs take the period of the grade that they stand for: the bench's clock and the
+# constraints that give the clock pins their frequency.
+POWER_PERIOD_NS ?= $(call grade_period_ns,design.json)
+POWER_RESULTS ?= $(DFT_DIR)/power_ratio.txt
+# The four-state reset run is the layout's and runs once, at the faster grade's clock
+RESET_X_PERIOD_NS ?= $(call grade_period_ns,design_fast.json)
 
 CHECK_PYTHON ?= python3
 POWER_BENCH ?= tb/ddc_tb.sv
@@ -62,7 +70,8 @@ scan-shift-bad: $(FINAL_NETLIST)
 # Control outputs known after reset, from an unknown start
 reset-x: $(FINAL_NETLIST)
 	$(dft_sim_tools)
-	$(CHECK_PYTHON) signoff/reset_x.py prepare --netlist $(FINAL_NETLIST) --out $(DFT_DIR)/reset_x
+	$(CHECK_PYTHON) signoff/reset_x.py prepare --netlist $(FINAL_NETLIST) --out $(DFT_DIR)/reset_x \
+		--period-ns $(RESET_X_PERIOD_NS)
 	$(call dft_sim,reset_x_bench,$(DFT_DIR)/reset_x/files.f,$(DFT_DIR)/reset_x/sim.log)
 	$(CHECK_PYTHON) signoff/reset_x.py check --out $(DFT_DIR)/reset_x --log $(DFT_DIR)/reset_x/sim.log
 
@@ -70,7 +79,7 @@ reset-x: $(FINAL_NETLIST)
 reset-x-bad: $(FINAL_NETLIST)
 	$(dft_sim_tools)
 	$(CHECK_PYTHON) signoff/reset_x.py prepare --netlist $(FINAL_NETLIST) --out $(DFT_DIR)/reset_x_bad \
-		--case tests/cases/reset_dsp_tied_off.txt
+		--case tests/cases/reset_dsp_tied_off.txt --period-ns $(RESET_X_PERIOD_NS)
 	$(call dft_sim,reset_x_bench,$(DFT_DIR)/reset_x_bad/files.f,$(DFT_DIR)/reset_x_bad/sim.log)
 	$(call dft_expect_failure,$(CHECK_PYTHON) signoff/reset_x.py check --out $(DFT_DIR)/reset_x_bad \
 		--log $(DFT_DIR)/reset_x_bad/sim.log,$(DFT_DIR)/reset_x_bad/check.log,^reset_x: m_axis_tvalid unknown)
@@ -92,7 +101,7 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/files.f $(wildcard tb/*.sv tb/*.svh)
 	$(dft_sim_tools)
 	$(call dft_need,SIM_INCLUDE SIM_ACTIVITY SIM_ACTIVITY_SCOPE)
 	timeout $(POWER_TIMEOUT) $(SIM_RUN) $(SIM_NETLIST_FLAGS) $(SIM_TOP) ddc_tb $(SIM_FILE_LIST) $< \
-		$(SIM_INCLUDE) tb +test=$* $(SIM_ACTIVITY) $@.part $(SIM_ACTIVITY_SCOPE) ddc_tb.dut \
+		$(SIM_INCLUDE) tb +test=$* +period_ns=$(POWER_PERIOD_NS) $(SIM_ACTIVITY) $@.part $(SIM_ACTIVITY_SCOPE) ddc_tb.dut \
 		> $(POWER_DIR)/$*.sim.log 2>&1; \
 		grep -qxE 'BENCH (PASS|FAIL)' $(POWER_DIR)/$*.sim.log && test -s $@.part \
 		|| { tail -n 20 $(POWER_DIR)/$*.sim.log; echo "the $* run did not finish"; exit 1; }
@@ -108,8 +117,16 @@ $(POWER_DIR)/%.power: $(POWER_DIR)/%.saif $(FINAL_DEF) $(FINAL_SPEF) $(POWER_SDC
 	mv $@.part $@
 
 power-ratio: $(foreach run,$(power_runs),$(POWER_DIR)/$(run).power)
-	$(CHECK_PYTHON) signoff/power_ratio.py check --out $(POWER_DIR) --results $(DFT_DIR)/power_ratio.txt \
+	$(CHECK_PYTHON) signoff/power_ratio.py check --out $(POWER_DIR) --results $(POWER_RESULTS) \
 		--netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF)
+
+# The same at the 1.2288 GHz grade's clock and constraints, in a folder of its own. The locked
+# bench drives the link valid on 49,152 of 53,125 cycles at either clock, so at 813.8 ps its full
+# load lies above the 983.04 MS/s link and the ratios are lower bounds.
+power-ratio-fast:
+	$(MAKE) --no-print-directory power-ratio POWER_DIR=$(DFT_DIR)/power_fast \
+		POWER_SDC=constraints/ddc_fast_func.sdc POWER_PERIOD_NS=$(call grade_period_ns,design_fast.json) \
+		POWER_RESULTS=$(DFT_DIR)/power_ratio_fast.txt
 
 # Full-load power by group and by unit, on the same layout and activity as power-ratio
 power-breakdown: $(POWER_DIR)/workload.saif $(FINAL_DEF) $(FINAL_SPEF) $(POWER_SDC) flow/lib/power_breakdown.tcl \
@@ -133,6 +150,7 @@ clock-activity: $(POWER_DIR)/workload.saif $(FINAL_DEF) $(FINAL_SPEF) $(POWER_SD
 
 .SECONDARY: $(foreach run,$(power_runs),$(POWER_DIR)/$(run).saif)
 
-dft-checks: scan-shift scan-shift-bad reset-x reset-x-bad vt-mix power-ratio
+dft-checks: scan-shift scan-shift-bad reset-x reset-x-bad vt-mix power-ratio power-ratio-fast
 
-.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad vt-mix power-ratio power-breakdown clock-activity dft-checks
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad vt-mix power-ratio power-ratio-fast power-breakdown \
+        clock-activity dft-checks

@@ -7,7 +7,6 @@ import os
 import gatesim
 from gatesim import fail
 
-CLK_DSP_PERIOD_NS = 0.941
 PCLK_PERIOD_NS = 10.0
 RESET_NS = 40.0
 PCLK_CYCLES = 400
@@ -18,7 +17,7 @@ APB_OUTPUTS = ["apb_pready", "apb_pslverr"]
 IDLE_HIGH = ("m_axis_tready", "dsp_rst_n", "presetn")
 
 
-def write_bench(folder, netlist):
+def write_bench(folder, netlist, period_ns):
     for port in DSP_OUTPUTS + APB_OUTPUTS + ["clk_dsp", "pclk", "dsp_rst_n", "presetn"]:
         if port not in netlist.ports:
             fail(f"the netlist has no port {port}")
@@ -31,7 +30,7 @@ def write_bench(folder, netlist):
             connections.append(f"    .{port}({'1' if port in IDLE_HIGH else '0'})")
         elif port in DSP_OUTPUTS + APB_OUTPUTS:
             connections.append(f"    .{port}({port})")
-    dsp_cycles = int(PCLK_CYCLES * PCLK_PERIOD_NS / CLK_DSP_PERIOD_NS)
+    dsp_cycles = int(PCLK_CYCLES * PCLK_PERIOD_NS / period_ns)
     dsp_list = ", ".join(DSP_OUTPUTS)
     apb_list = ", ".join(APB_OUTPUTS)
     wires = "\n".join(f"  wire {port};" for port in DSP_OUTPUTS + APB_OUTPUTS)
@@ -49,7 +48,7 @@ module reset_x_bench;
 {joined}
   );
 
-  always #{CLK_DSP_PERIOD_NS / 2} clk_dsp = ~clk_dsp;
+  always #{period_ns / 2} clk_dsp = ~clk_dsp;
   always #{PCLK_PERIOD_NS / 2} pclk = ~pclk;
 
   // Both resets low together for their minimum length, from an unknown start
@@ -95,7 +94,9 @@ def prepare(args):
         netlist.write(os.path.join(args.out, "netlist.v"), rename=gatesim.model_name,
                       replace_pins=replace)
         print(f"reset_x: {len(replace)} instances changed by {args.case}")
-    bench = write_bench(args.out, netlist)
+    if not args.period_ns or args.period_ns <= 0:
+        fail("prepare needs --period-ns, clk_dsp's period in the grade that the run stands for")
+    bench = write_bench(args.out, netlist, args.period_ns)
     with open(os.path.join(args.out, "files.f"), "w") as out:
         out.write("\n".join(files + [bench]) + "\n")
 
@@ -142,6 +143,7 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the generated files")
     parser.add_argument("--case", help="test case that damages a copy of the netlist")
     parser.add_argument("--log", help="simulation log")
+    parser.add_argument("--period-ns", type=float, help="clk_dsp period in ns")
     args = parser.parse_args()
     if args.step == "prepare":
         if not args.netlist:

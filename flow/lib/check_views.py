@@ -10,7 +10,11 @@ SCRIPT = "flow/lib/check_views.py"
 BLOCK = "ddc"
 INSTANCES = ("u_ddc0", "u_ddc1")
 CORNERS = ("ss", "ff")
-VIEW_FILES = ("ddc.gds", "ddc.lef", "ddc.v", "ddc.spef", "ddc_ss.lib", "ddc_ff.lib", "ddc_func.sdc", "ddc_shift.sdc")
+VIEW_FILES = ("ddc.gds", "ddc.lef", "ddc.v", "ddc.spef", "ddc_ss.lib", "ddc_ff.lib", "ddc_fast_ss.lib", "ddc_fast_ff.lib",
+              "ddc_func.sdc", "ddc_fast_func.sdc", "ddc_shift.sdc")
+# The speed grade's name part in the Liberty views: empty for 1.0625 GHz, _fast for 1.2288 GHz
+GRADES = {"": "1.0625 GHz", "_fast": "1.2288 GHz"}
+grade = ""
 
 # Port groups and their figures, in the order of the table
 GROUPS = (
@@ -51,7 +55,7 @@ NOT_COMPARED = (
     "their pins, direction and capacitance are compared",
     "minimum period and pulse width arcs: the flat timing has no figure to hold them to",
     "delay and check tables away from a sharp input and 4 fF: both sides are timed at that one point",
-    "ddc.gds, ddc.spef, ddc_func.sdc and ddc_shift.sdc: only checked to exist",
+    "ddc.gds, ddc.spef, ddc_func.sdc, ddc_fast_func.sdc and ddc_shift.sdc: only checked to exist",
 )
 
 # DEF orientations, and OpenROAD's names for them
@@ -271,12 +275,12 @@ def compare_timing(args, ports, faults):
         for bit, (direction, _) in bits.items():
             found = chip["liberty"].get(bit)
             if found is None:
-                faults.append(f"{bit} is missing from {BLOCK}_{corner}.lib")
+                faults.append(f"{bit} is missing from {BLOCK}{grade}_{corner}.lib")
             elif found != direction:
-                faults.append(f"{bit} is an {found} in {BLOCK}_{corner}.lib, the interface gives {direction}")
+                faults.append(f"{bit} is an {found} in {BLOCK}{grade}_{corner}.lib, the interface gives {direction}")
         for pin in chip["liberty"]:
             if pin not in bits:
-                faults.append(f"{BLOCK}_{corner}.lib has a pin {pin} that the interface lacks")
+                faults.append(f"{BLOCK}{grade}_{corner}.lib has a pin {pin} that the interface lacks")
 
         for group, names, kinds in GROUPS:
             members = [bit for bit in bits if base_name(bit) in names]
@@ -395,7 +399,7 @@ def read_liberty_capacitance(path):
 # Pin capacitance: the model's pin at the chip level against the whole port net of the layout
 def compare_capacitance(args, ports, corner, flat, chip):
     rows = []
-    attributes = read_liberty_capacitance(Path(args.views) / f"{BLOCK}_{corner}.lib")
+    attributes = read_liberty_capacitance(Path(args.views) / f"{BLOCK}{grade}_{corner}.lib")
     grouped = {name for _, names in CAPACITANCE_GROUPS for name in names}
     ungrouped = [name for name, *_ in ports if name not in grouped]
     if ungrouped:
@@ -413,9 +417,9 @@ def compare_capacitance(args, ports, corner, flat, chip):
                 continue
             attribute = attributes.get(bit)
             if attribute is None:
-                row_faults.append(f"{bit} has no capacitance in {BLOCK}_{corner}.lib")
+                row_faults.append(f"{bit} has no capacitance in {BLOCK}{grade}_{corner}.lib")
             elif abs(attribute - layout["total"][1]) > CAPACITANCE_TOLERANCE:
-                row_faults.append(f"{bit} capacitance {corner}: {attribute:.4f} fF in {BLOCK}_{corner}.lib, "
+                row_faults.append(f"{bit} capacitance {corner}: {attribute:.4f} fF in {BLOCK}{grade}_{corner}.lib, "
                                   f"flat {layout['total'][1]:.4f} fF")
             for instance in INSTANCES:
                 report = chip["capacitance"].get((instance, bit))
@@ -779,9 +783,10 @@ def compare(args):
 
     with open(args.rst, "w") as report:
         report.write(f".. Written by {SCRIPT} (make views-check)\n\n")
-        report.write("Hand-off views against the routed layout\n")
-        report.write("=" * 40 + "\n\n")
-        report.write(f"Views in ``{args.views}``, layout ``{args.layout}``.\n\n")
+        title = f"Hand-off views of the {GRADES[grade]} grade against the routed layout"
+        report.write(title + "\n" + "=" * len(title) + "\n\n")
+        report.write(f"Views in ``{args.views}`` ({BLOCK}{grade}_ss.lib and {BLOCK}{grade}_ff.lib), "
+                     f"layout ``{args.layout}``, constraints of the {GRADES[grade]} grade.\n\n")
         report.write("Each figure is the worst over the port bits of its group that have a path. Setup and hold are "
                      "the constraints at the block's pin against the clock edge at its clock pin, with ideal slews, "
                      "and clock-to-output runs from the clock pin to the output with 4 fF on it. The Liberty figures "
@@ -822,7 +827,11 @@ def main():
     check.add_argument("--work", required=True)
     check.add_argument("--layout", required=True)
     check.add_argument("--rst", required=True)
+    check.add_argument("--grade", choices=sorted(GRADES), required=True,
+                       help="the speed grade's name part in the Liberty views: '' or _fast")
     args = parser.parse_args()
+    global grade
+    grade = getattr(args, "grade", "")
     if args.command == "netlist":
         write_netlist(args)
         return 0

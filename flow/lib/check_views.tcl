@@ -5,6 +5,9 @@ set side $::env(VIEW_CHECK)
 set corner $::env(VIEW_CORNER)
 set views_dir $::env(VIEWS_DIR)
 set check_dir $::env(VIEW_CHECK_DIR)
+# The speed grade: its name part in the Liberty views (empty or _fast) and its clk_dsp period in ps
+set grade $::env(VIEW_GRADE)
+set clk_dsp_period $::env(VIEW_PERIOD_PS)
 
 # Ports
 # Each line of the port list is a port bit, its direction and the clock that times it.
@@ -32,7 +35,7 @@ read_libraries
 
 if {$side eq "chip"} {
     read_lef $views_dir/$design_top.lef
-    read_liberty -corner $corner $views_dir/${design_top}_$corner.lib
+    read_liberty -corner $corner $views_dir/${design_top}${grade}_$corner.lib
     read_verilog $check_dir/chip.v
     link_design ddc_pair
 
@@ -83,7 +86,7 @@ if {$side eq "chip"} {
     # arcs are nominal and their setup and hold arcs already hold the block's derates. The
     # chip's cell derate reaches the delay arcs alone. Without it the early clock-to-output
     # reads about 5% longer and the late one 5% shorter than flat timing.
-    create_clock -name clk_dsp -period 941 [get_ports clk_dsp]
+    create_clock -name clk_dsp -period $clk_dsp_period [get_ports clk_dsp]
     create_clock -name pclk -period 10000 [get_ports pclk]
     set_propagated_clock [all_clocks]
     set_timing_derate -early 0.95 -cell_delay
@@ -150,7 +153,7 @@ foreach clock {clk_dsp pclk} {
     puts $report "period $clock [get_property [get_clocks $clock] period]"
 }
 if {$side eq "chip"} {
-    foreach pin [get_lib_pins ${design_top}_$corner/$design_top/*] {
+    foreach pin [get_lib_pins ${design_top}${grade}_$corner/$design_top/*] {
         puts $report "liberty_pin [get_name $pin] [get_property $pin direction]"
     }
 }

@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] common.tcl]
 set stage $::env(VIEW_STAGE)
 set corner $::env(VIEW_CORNER)
 set views_dir $::env(VIEWS_DIR)
+# The speed grade's name part: empty for 1.0625 GHz, _fast for 1.2288 GHz, whose constraints
+# VIEW_SDC gives
+set grade $::env(VIEW_GRADE)
 
 # With both corners loaded the fast model gets the slow clock-to-output, which hides hold at the
 # top, so each corner has a session of its own.
@@ -14,4 +17,5 @@ set clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 read_spef $build_dir/$stage.spef
 
-write_timing_model -library_name ddc_$corner -cell_name $design_top $views_dir/${design_top}_$corner.lib
+write_timing_model -library_name ddc${grade}_$corner -cell_name $design_top \
+    $views_dir/${design_top}${grade}_$corner.lib

@@ -221,6 +221,7 @@ close $endpoints
 
 # Class table, with each class's worst path
 set table [open $out.classes.tsv w]
+puts $table "# Written by flow/lib/path_classes.tcl (make path-classes) from [file tail $run]: $mode $corner, [file tail $sdc], endpoints below $slack_limit ps"
 puts $table "class\tendpoints\twns_ps\ttns_ps\tdepth\tcell_ps\twire_ps\tcell_share\tlaunch_ps\tcapture_ps\tskew_ps\tslvt_cells\tcells\tslvt_to_rvt\tworst_endpoint\tworst_startpoint"
 foreach {class test} $classes {
     if {![info exists count($class)]} {

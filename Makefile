@@ -24,8 +24,8 @@ all: views power-ratio power-ratio-fast
 ci:
 	$(MAKE) -j4 ci-checks
 
-ci-checks: model-check ci-signoff flow-ci equiv-ci ci-early ci-early-fast grade-design-check floorplan-check-test \
-        rtl-checks
+ci-checks: model-check ci-signoff ci-signoff-fast flow-ci equiv-ci ci-early ci-early-fast grade-design-check \
+        floorplan-check-test rtl-checks
 
 model-check: vectors-check
 	$(PYTHON_EXE) model/gen_sincos_table.py --check
@@ -33,6 +33,10 @@ model-check: vectors-check
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
+
+# The 1.2288 GHz grade's testbench runs at its own clock
+ci-signoff-fast:
+	signoff run $(SIGNOFF_FAST_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_fast
 
 ci-early: $(FLOW_BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def --out $(BUILD)/signoff/early
@@ -75,10 +79,10 @@ layout-checks: scan-shift reset-x vt-mix power-ratio power-ratio-fast scan-shift
 
 placement-checks: floorplan-check-test equiv-ci-bad
 
-# The release 1.4 RTL against release 1.3's, with its damaged twins. It reads only the RTL.
+# This tree's RTL against release 1.4's, with its damaged twins. It reads only the RTL.
 rtl-checks: rtl-equiv rtl-equiv-bad
 
 own-checks: layout-checks placement-checks rtl-checks
 
-.PHONY: all ci ci-checks model-check ci-signoff ci-early ci-early-fast grade-design-check signoff signoff-runs layout-checks \
+.PHONY: all ci ci-checks model-check ci-signoff ci-signoff-fast ci-early ci-early-fast grade-design-check signoff signoff-runs layout-checks \
         placement-checks rtl-checks own-checks

@@ -2,8 +2,8 @@
 # Included by the top Makefile. Yosys reads both trees, formal/rtl_equiv.py turns the gates into
 # enables and pairs the registers, and Yosys proves one induction step from any matching state.
 
-# Release 1.3, the commit "Fold release 1.3 into the sources"
-RTL_EQUIV_REFERENCE ?= f7f9ea9696282b18b55005aba67f2b27f14fbca1
+# Release 1.4, the commit of its release run (release 1.5 keeps its RTL)
+RTL_EQUIV_REFERENCE ?= 1f96ebdfc24c27e36cf39ad32ba7549cfeadc622
 
 # The tree under test holds rtl/, design.json and the enable list.
 RTL_EQUIV_REVISION ?= .

@@ -118,7 +118,7 @@ set clock_root_buffer BUFx8_ASAP7_75t_L
 # tree, with up to 700 cells, or gave up and left the link port registers 38 ps behind the
 # mean at FF, whose hold buffers then cost 12 ps of setup (runs 020 to 022). At 15 ps it
 # balanced the tree in 417 cells, with setup +31.7 ps at SS in the flow (run 023).
-set clock_max_skew 15
+set clock_max_skew 20
 set clock_max_slew 60
 # The SRAM clock leads its earliest launching register by 70 ps at SS, about 45 ps at FF, which
 # meets its 50 ps hold with the flop's clock-to-output. Its inputs keep over 350 ps of setup.

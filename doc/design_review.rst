@@ -500,3 +500,86 @@ plan was corrected.
        extended through it. The SRAM-input hold buffer count goes into the run
        record's before-and-after table.
      - The release run's hold buffer counts and hold at FF.
+
+Release 1.5
+===========
+
+Release 1.5 signs off the release 1.4 function at a second speed grade, 1.2288 GHz
+(813.8 ps), from the same layout and GDS as the 1.0625 GHz grade. Its plan was given, with
+the requirements, the new grade's limits and the released project, to one reviewer who had
+no part in it. The findings were checked against the project's files and the plan was
+corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The new configuration would time and simulate at 941 ps. The modes and
+       the power workload stood in the shared sign-off file with a functional
+       SDC at 941 ps, and sign-off gives the testbench the period of the design
+       file's first clock. A second ``func`` mode is refused, so the timing of
+       release 1.4 against the new grade would read +29.4 ps with no failing
+       path, and the bench, mutants and power workload would run at 941 ps.
+       ``signoff validate`` runs nothing and would not show it.
+     - serious
+     - Each grade has its own design file (``design_fast.json``, written from
+       ``design.json`` with only the clock changed), its own functional SDC
+       and its own modes. The project's scripts that held 941 ps (the views
+       check, the four-state reset run, the power runs) take the grade's
+       period.
+     - ``signoff run signoff/ddc_fast.toml --early`` in CI and on the release
+       1.4 layout; the read-first timing (run 035, 1,996 failing endpoints at
+       813.8 ps); the release run of both configurations; the grade design
+       check and its failing case in CI.
+   * - The shared scan budget binds at 46% of the new period. The shared file
+       gave the scan ports and ``test_mode`` 0.376 ns in functional mode, which
+       is the first entry that matches in the new configuration, while the
+       constraints give 40% of the period (325.5 ps), so the SDC check fails,
+       and an entry in the grade's own file comes later and cannot bind.
+     - medium
+     - Budgets in the shared file are shares of the period (40% each way for
+       the scan ports and ``test_mode``, in both modes), and the constraints
+       state every ``clk_dsp`` budget as a share too.
+     - The SDC check of both configurations, early and in the release run.
+   * - A proof of moved registers cannot close. Agreement at a unit's outputs
+       is not inductive: a CIC integrator split into halves with a carry flop
+       can start from halves that encode a wrong value, keep equal outputs
+       through any number of idle cycles, and differ after R valid samples
+       and a comb load.
+     - medium
+     - Each moved or added register is listed with its value as a function of
+       the release 1.4 registers and its cycle offset, and the relation is
+       proved inside the same induction, as for added enable registers. Where
+       none can be written, the proof names its engine and time limit.
+     - No RTL change was needed (run 035: the flow's Vt swap and sizing close
+       every class), so no register moved and no relation was written. The
+       RTL is release 1.4's.
+   * - The new grade's power ratios are optimistic. The locked workload and
+       partial runs drive valid on 49,152 of 53,125 cycles, so at 813.8 ps
+       they load the block above the 983.04 MS/s link (80% duty), and since
+       full load is the divisor the ratios are lower bounds.
+     - medium
+     - The run record gives the ratios as measured and an estimate at 80%
+       duty that scales the power above idle of the full and partial runs by
+       0.80/0.925, judged against 15% and 35%, both marked as estimates.
+     - ``make power-ratio-fast`` and the release 1.5 run record.
+   * - If the new grade could not be closed, ``make signoff RELEASE=1`` with
+       ``--release`` on both configurations would fail the 1.0625 GHz grade
+       too.
+     - minor
+     - In that case ``--release`` stays on ``signoff/ddc.toml``, the new
+       grade's configuration runs without it, and its misses stand in
+       ``signoff/pending`` with their figures.
+     - Not needed: both grades closed, and the release run gives both
+       configurations ``--release``.
+   * - The plan asked for the clock pin slew at TT as an own check. Sign-off's
+       clocks check already holds it at 60 ps on this kit, and the constraints
+       set no clock-path slew limit, so an own copy would duplicate a sign-off
+       check.
+     - minor
+     - Sign-off's ``clock_slew_ps`` is reported, and no own check is written.
+     - Sign-off's clocks check in both configurations.

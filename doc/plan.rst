@@ -386,12 +386,23 @@ SETUP or the ACCESS phase.
 Clocks, resets and modes
 ========================
 
-================= ============ ============ =================================
- Clock             func         shift        Uncertainty (hold, setup)
-================= ============ ============ =================================
- clk_dsp           941 ps       10 ns        8 ps, 28 ps
- pclk              10 ns        10 ns        8 ps, 300 ps
-================= ============ ============ =================================
+================= ================== ============ =================================
+ Clock             func               shift        Uncertainty (hold, setup)
+================= ================== ============ =================================
+ clk_dsp           941 ps, 813.8 ps   10 ns        8 ps, 28 ps
+ pclk              10 ns              10 ns        8 ps, 300 ps
+================= ================== ============ =================================
+
+The block comes in two speed grades from one layout and one GDS. The 1.0625 GHz
+grade (941 ps) is the first modem's. The 1.2288 GHz grade (813.8 ps, 40 times
+30.72 MHz) is for a modem whose baseband PLL has no 1.0625 GHz output. Its link
+is the same 983.04 MS/s, so ``link_valid`` is high on 80% of ``clk_dsp``
+cycles in place of 92.5%. Nothing else changes between the grades: the
+function and every port's cycle behavior, the pins, the register map and ID,
+the outline and floorplan, and scan shift at 100 MHz. The sign-off
+configuration of each grade names its own clock, functional constraints and
+design file (``signoff/ddc.toml`` and ``signoff/ddc_fast.toml``), and the
+layout is built against the shorter period.
 
 The clocks are asynchronous in both modes. In ``func`` mode ``scan_en`` and
 ``test_mode`` are 0. In ``shift`` mode both are 1, and the tester drives both
@@ -433,6 +444,39 @@ either reset completes with PSLVERR or is abandoned, and acts at most once.
 The APB master is expected to be reset by ``presetn`` too. A master that keeps
 presenting an access through ``presetn`` makes a new access of it once the
 reset copy ends, and that one acts again.
+
+Timing budgets
+--------------
+
+Every ``clk_dsp`` port budget is a share of the period, so both grades keep the
+same split between the block and its neighbour. The constraints state the
+share and round the delay up to the next picosecond, which is never below the
+specification's figure. Budgets count from the mean clock arrival at the
+registers.
+
+=========================== ======= ========== ========== ===================
+ Interface                   Share   941 ps     813.8 ps   Left in the block
+=========================== ======= ========== ========== ===================
+ Link in and out (west)      65%     612 ps     529 ps     329 ps, 285 ps
+ AXI4-Stream (east)          40%     377 ps     326 ps     564 ps, 488 ps
+ ``frame_strobe`` (north)    45%     424 ps     367 ps     517 ps, 447 ps
+ Scan ports, ``test_mode``   40%     376.4 ps   325.5 ps   565 ps, 488 ps
+ APB (north, pclk)           50%     5.0 ns     5.0 ns     5.0 ns
+=========================== ======= ========== ========== ===================
+
+At 941 ps the AXI4-Stream budget rounds up to 377 ps, 1 ps above the 376 ps
+that release 1.4 used. In shift mode every port has the same share of the
+100 MHz tester period (6.5 ns on the link, 4 ns on the scan ports). The
+crossings between the clocks, and the path from each reset pin to its first
+synchronizer stage, are bounded by one ``clk_dsp`` period without clock
+latency, so that bound shrinks with the grade (941 ps, 813.8 ps). The
+uncertainty and the 5% derates are the same in both grades. The SRAM power
+for the IR drop check scales with the clock, 1.5 mW at 1.0625 GHz and 1.74 mW
+at 1.2288 GHz.
+
+The link repeater's 612 ps at 1.0625 GHz become 529 ps at 1.2288 GHz, so the
+modem's route from the PHY must be about 14% faster in the second modem. The
+block's side of every port path shrinks by the same 13.5% as the period.
 
 Clock gates
 -----------

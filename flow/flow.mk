@@ -307,7 +307,7 @@ path-classes:
 	@mkdir -p $(CLOCK_REPORT_DIR)
 	@PATH_CLASS_RUN=$(PATH_CLASS_RUN) PATH_CLASS_SLACK_MAX=$(PATH_CLASS_SLACK_MAX) PATH_CLASS_MODE=func PATH_CLASS_CORNER=SS PATH_CLASS_SDC=$(PATH_CLASS_SDC) \
 	    PATH_CLASS_OUT=$(CLOCK_REPORT_DIR)/path_classes_$(PATH_CLASS_NAME) \
-	    sta -no_init -no_splash -exit $(FLOW_LIB)/path_classes.tcl > $(FLOW_BUILD)/logs/path_classes.log 2>&1 \
+	    $(PNR_RUN) $(FLOW_LIB)/path_classes.tcl > $(FLOW_BUILD)/logs/path_classes.log 2>&1 \
 	    || { tail -n 20 $(FLOW_BUILD)/logs/path_classes.log; exit 1; }
 	@grep '^path_classes:' $(FLOW_BUILD)/logs/path_classes.log
 	@column -t -s "$$(printf '\t')" $(CLOCK_REPORT_DIR)/path_classes_$(PATH_CLASS_NAME).classes.tsv | cut -c 1-160

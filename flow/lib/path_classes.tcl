@@ -31,6 +31,11 @@ link_design ddc
 read_spef $run/parasitics/$corner.spef
 set ::clock_tree_built 1
 read_sdc $sdc
+
+# Timing read as sign-off reads it, with the router's own setting where it has one (run 027)
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source [file join [file dirname $::env(PNR_HOOKS)] timing.tcl]
+}
 set clk_dsp_period [get_property [get_clocks clk_dsp] period]
 
 # Classes

@@ -13,7 +13,7 @@ Ports
 ================== ====== ======== ========= =============================================
  Port               Dir    Width    Clock     Meaning
 ================== ====== ======== ========= =============================================
- clk_dsp            in     1                  data path clock, 941 ps
+ clk_dsp            in     1                  data path clock, 941 or 813.8 ps by grade
  dsp_rst_n          in     1        async     clk_dsp domain reset, active low
  link_data          in     24       clk_dsp   I in 23:12, Q in 11:0, two's complement
  link_valid         in     1        clk_dsp   link_data holds a sample

@@ -32,7 +32,7 @@ Sizes
        50,000. Five would also need ten SRAMs, which do not fit two columns
        of the outline.
    * - clk_dsp
-     - 941 ps (1.0625 GHz)
+     - 941 ps (1.0625 GHz) or 813.8 ps (1.2288 GHz), by speed grade
      - SS, 0.63 V, 100 C, 5% OCV
    * - pclk
      - 10 ns
@@ -600,3 +600,10 @@ cycles is 0.053%. The bench therefore measures over 65,536 cycles (32 slot
 periods), where the worst case is 491.524, still above the target. A window
 of 131,072 cycles would raise the worst case to 491.589, at twice the run
 time.
+
+The bench takes its clock period from sign-off, which gives it the period of
+the grade's design file, and rounds it to whole picoseconds, so the 1.2288 GHz
+grade runs at 814 ps. The workload keeps its 49,152 valid cycles in 53,125,
+which at that clock is 1,136.6 MS/s, above the 983.04 MS/s that the link
+carries, so the grade's throughput (568.29 MS/s) and full-load power are upper
+bounds for its modem.

@@ -33,3 +33,7 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 032,2026-12-26,97c4a39,7_eco,17.5,0.0,6.0,0,0,9173.3,56595,first release 1.4 layout (17 new clock gates) in the working build: sign-off slack run setup +26.5 ps (SS) and hold +5.9 ps (FF) and +19.0 ps (SS); full load 26.564 mW at TT with idle 6.85% and partial 19.05%; 352 registers never gated; SRAM taps short of the 70 ps lead (38 to 66 ps) and 176 SRAM-input hold buffers (497 in all)
 033,2026-12-26,58077fa,7_eco,20.1,0.0,6.9,0,0,9169.0,56593,release 1.4 layout with the SRAM taps at the first net past the 70 ps lead (98 to 131 ps) built again from the clock tree in the working build; make signoff RECORD=1: 28 checks passed and runs/signoff.csv written with setup +29.4 ps (SS) and hold +6.9 ps (FF); faults 17 of 18 because fault_disable_cuts_slot no longer applied to the gated read counter (rebased and caught alone afterwards); 26.565 mW at TT with idle 6.88% and partial 19.12%; 274 hold buffers (0 on SRAM inputs); own checks and twins as they must be
 034,2026-12-26,1f96ebd,7_eco,20.1,0.0,6.9,0,0,9169.0,56593,release 1.4 from a fresh clone with an empty build folder (make signoff RELEASE=1): final DEF byte-identical to run 033; SIGNOFF PASS with --release (30 passed; faults 18 of 18; record 17 of 17); own checks and damaged twins as they must be (rtl-equiv and its two twins included); 26.565 mW with idle 6.88% and partial 19.12%; 89 minutes
+035,2026-12-26,7edde5c,7_eco,-97.8,-118100.0,6.9,0,0,9169.0,56593,release 1.4 layout (run 033's build) timed by sign-off's timing group against the 1.2288 GHz grade's limits (signoff/ddc_fast.toml); figures are sign-off's at 813.8 ps: 1996 failing setup endpoints at SS in functional mode and nothing else; make path-classes sorted them into classes (runs/035-release-1.4-at-813.8-ps.rst)
+036,2026-12-26,b443f47 with 87d233b's layout SDC,7_eco,15.6,0.0,5.7,0,0,9425.8,58985,first layout built against 813.8 ps in the working build; flow figures at 813.8 ps; sign-off timing group passed both grades (setup +18.2 ps at 813.8 ps and +66.0 ps at 941 ps; hold +5.6 ps at FF); 15.0% SLVT; full load 28.107 mW at 1.0625 GHz (over the 27.9 mW goal) and 32.375 mW at 1.2288 GHz; tree builder 19.3 ps against its 15 ps bound
+037,2026-12-26,87d233b,7_eco,17.5,0.0,5.4,0,0,9375.8,58857,as run 036 with the tree builder's skew bound at 20 ps (half of the port register window at 813.8 ps) in a fresh clone; the same tree (19.3 ps); sign-off setup +15.5 ps at 813.8 ps and hold +5.2 ps at FF; 13.9% SLVT; full load 27.556 mW at 1.0625 GHz; 490 hold buffers (0 on SRAM inputs); the release 1.5 layout
+038,2026-12-27,uncommitted (87d233b with recovery_setup_margin 12),7_eco,7.5,0.0,5.1,0,0,9367.4,58857,power recovery margin 12 ps in place of 27 ps on run 037's settings; sign-off (--only slack) setup +13.0 ps at 813.8 ps and hold +4.5 ps at FF; full load 27.41 mW at 1.0625 GHz (0.15 mW below run 037); not kept

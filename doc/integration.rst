@@ -8,7 +8,69 @@ on the instance. This note says what the chip integrator needs beyond the ports 
 registers (Riverview DDC: ports and registers) and the plan (Riverview DDC: the plan).
 Every figure here names the run that gave it. The runs are listed in ``runs/runs.csv``
 with their commits. The release runs are run 010 (release 1.0), run 012 (release 1.1),
-run 026 (release 1.2), run 029 (release 1.3) and run 034 (release 1.4).
+run 026 (release 1.2), run 029 (release 1.3), run 034 (release 1.4) and run 040 (release
+1.5).
+
+What changed in release 1.5
+===========================
+
+Release 1.5 adds a second speed grade. The same GDS and views serve a modem that runs
+``clk_dsp`` at 1.0625 GHz (941 ps) and one that runs it at 1.2288 GHz (813.8 ps, 40 times
+30.72 MHz). Nothing changes at the pins, and the function and register map are release
+1.4's (ID 0x0DDC0304):
+
+- Ports, pin places and layers, outline, supply straps, orientations and the scan ports are
+  those of release 1.4. The LEF is the same abstract.
+- Each modem takes the constraints and models of its grade:
+
+  ============================= ============================= =============================
+   Modem clock                   Constraints                   Timing models
+  ============================= ============================= =============================
+   1.0625 GHz (941 ps)           ``ddc_func.sdc``              ``ddc_ss.lib``, ``ddc_ff.lib``
+   1.2288 GHz (813.8 ps)         ``ddc_fast_func.sdc``         ``ddc_fast_ss.lib``,
+                                                               ``ddc_fast_ff.lib``
+   scan shift, both              ``ddc_shift.sdc``             either grade's
+  ============================= ============================= =============================
+
+  The two grades' models are written from their own views constraints and differ only in
+  the rounding of one figure, since no arc depends on the period. The views check reads
+  each grade's models back against the routed layout at that grade's constraints
+  (``views_check.rst`` and ``views_check_fast.rst``).
+- At 1.2288 GHz every port budget keeps its share of the period: the link repeater has
+  529 ps (612 ps at 1.0625 GHz), the AXI4-Stream port 326 ps, ``frame_strobe`` 367 ps
+  and the scan ports 325.5 ps. The crossings' bound is one period in each grade.
+- The layout is new and built against 813.8 ps, so the GDS, netlist, SPEF, timing models,
+  scan DEF and table and the spare table are all new, and patterns must be generated again.
+  The chains keep their ports and lengths (table below).
+- ``ddc_spares.txt`` lists the 990 spare cells of the new layout, on release 1.2's grid of
+  clusters, all free.
+- Timing inside the block is closed in both grades with setup +15.5 ps at SS at 1.2288 GHz
+  and +82.9 ps at 1.0625 GHz, and hold +5.2 ps at FF and +18.6 ps at SS (sign-off, run
+  039), against +29.4, +6.9 and +21.5 ps in release 1.4 at 1.0625 GHz. The clk_dsp
+  insertion at SS is 171.5 to 285.8 ps in the views of both grades. The views check passes
+  at each grade with every timing figure within 0.5 ps and every pin capacitance equal
+  (run 039).
+- Full-load standard-cell power at TT is 27.56 mW at 1.0625 GHz (26.57 in release 1.4),
+  with idle and partial-load power of 1.88 and 5.24 mW, 6.8% and 19.0% of it. At
+  1.2288 GHz it is 31.74 mW, with 2.16 and 6.04 mW, 6.8% and 19.0% (run 039, ``make
+  power-ratio`` and ``power-ratio-fast``). The testbench's link runs above 983.04 MS/s at
+  the faster clock, so that full load is an upper bound; at the link's real 80% duty the
+  ratios are estimated at 7.8% and 19.9%. The SRAM figures are estimates, as before.
+
+The scan chains of release 1.5:
+
+======= ========= ======== =================== ===========
+ Chain   Clock     Length   scan_out polarity   Inverters
+======= ========= ======== =================== ===========
+ 0       clk_dsp   1634     same                8
+ 1       clk_dsp   1635     inverted            18
+ 2       clk_dsp   1635     inverted            42
+ 3       clk_dsp   1635     inverted            52
+ 4       clk_dsp   1635     inverted            28
+ 5       clk_dsp   1635     inverted            40
+ 6       clk_dsp   1635     inverted            52
+ 7       pclk      88       same                0
+======= ========= ======== =================== ===========
 
 What changed in release 1.4
 ===========================
@@ -228,16 +290,20 @@ reads it back (see Reading the views back below).
                             SRAM's own GDS at the chip level
  ``ddc.lef``                abstract for placement and routing at the chip level,
                             with SYMMETRY Y
- ``ddc_ss.lib``             timing model at SS, 0.63 V, 100 C
- ``ddc_ff.lib``             timing model at FF
+ ``ddc_ss.lib``             timing model at SS, 0.63 V, 100 C, 1.0625 GHz grade
+ ``ddc_ff.lib``             timing model at FF, 1.0625 GHz grade
+ ``ddc_fast_ss.lib``        timing model at SS, 1.2288 GHz grade
+ ``ddc_fast_ff.lib``        timing model at FF, 1.2288 GHz grade
  ``ddc.v``                  scan-inserted netlist, without fill and tap cells
  ``ddc.spef``               parasitics of the block's own wires
- ``ddc_func.sdc``           functional constraints of the block
+ ``ddc_func.sdc``           functional constraints at 1.0625 GHz (941 ps)
+ ``ddc_fast_func.sdc``      functional constraints at 1.2288 GHz (813.8 ps)
  ``ddc_shift.sdc``          scan shift constraints of the block
  ``ddc_scan.def``           scan chains as a DEF SCANCHAINS section
  ``ddc_scan_chains.txt``    scan chains in shift order, with the inversion at each flop
  ``ddc_spares.txt``         free spare cells for metal-only ECOs (Spare cells above)
- ``views_check.rst``        the read-back comparison below
+ ``views_check.rst``        the read-back comparison below, 1.0625 GHz grade
+ ``views_check_fast.rst``   the same at the 1.2288 GHz grade
 ========================== ===========================================================
 
 The timing models are written one corner per session, from constraints without a
@@ -442,11 +508,13 @@ breaks one must be timed at the chip level with the flat netlist and SPEF.
                              library or something at least as strong
  Output load                 4 fF on every output, a neighbour's input pin and a short
                              wire to it
- Port budgets                link 612 ps, AXI 376 ps, ``frame_strobe`` 424 ps, APB 5 ns,
-                             each way, counted from the mean clock arrival at the block's
-                             registers, not from the clock pin
- Scan ports                  40% of the clock that times them in func mode (376 ps on
-                             clk_dsp, 4 ns on pclk for chain 7), 4 ns in shift at 100 MHz
+ Port budgets                link 65%, AXI 40%, ``frame_strobe`` 45% of the clk_dsp period
+                             (612, 377 and 424 ps at 941 ps; 529, 326 and 367 ps at
+                             813.8 ps), APB 5 ns, each way, counted from the mean clock
+                             arrival at the block's registers, not from the clock pin
+ Scan ports                  40% of the clock that times them in func mode (376.4 or
+                             325.5 ps on clk_dsp, 4 ns on pclk for chain 7), 4 ns in shift
+                             at 100 MHz
  ``scan_en``, ``test_mode``   tied low in func mode, held high through shift
 ============================ ============================================================
 
@@ -499,7 +567,8 @@ gives.
 Clocks and resets
 =================
 
-``clk_dsp`` (941 ps) and ``pclk`` (10 ns) are asynchronous. The mean insertion delay
+``clk_dsp`` (941 ps or 813.8 ps, by grade) and ``pclk`` (10 ns) are asynchronous. The
+insertion delay does not depend on the grade. The mean insertion delay
 from the clock pin to the registers, as sign-off measured it in run 010:
 
 ========= ========= ========= =========

@@ -1,16 +1,31 @@
 name,figure,value
 ddc,bench_output_msps,491.59
 ddc,bench_throttled_output_msps,265.67
-ddc,cell_area_um2,9168.97
+ddc,cell_area_um2,9375.83
 ddc,core_area_um2,26520.9
 ddc,die_area_um2,27985.7
 ddc,excepted_endpoints,1652
 ddc,exceptions,8
-ddc,hold_slack_ns,0.006872
+ddc,hold_slack_ns,0.005214
 ddc,max_delays_ns,10.941
 ddc,period_ns,0.941
-ddc,power_mw,40.5872
-ddc,setup_slack_ns,0.029448
-ddc,synth_cells,52324
+ddc,power_mw,41.5728
+ddc,setup_slack_ns,0.082865
+ddc,synth_cells,53640
 ddc,timed_endpoints,47754
-ddc,wire_length_um,259481
+ddc,wire_length_um,260855
+ddc_fast,bench_output_msps,568.29
+ddc_fast,bench_throttled_output_msps,307.13
+ddc_fast,cell_area_um2,9375.83
+ddc_fast,core_area_um2,26520.9
+ddc_fast,die_area_um2,27985.7
+ddc_fast,excepted_endpoints,1652
+ddc_fast,exceptions,8
+ddc_fast,hold_slack_ns,0.005214
+ddc_fast,max_delays_ns,10.8138
+ddc_fast,period_ns,0.8138
+ddc_fast,power_mw,47.8288
+ddc_fast,setup_slack_ns,0.015456
+ddc_fast,synth_cells,53640
+ddc_fast,timed_endpoints,47754
+ddc_fast,wire_length_um,260855

@@ -37,3 +37,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 036,2026-12-26,b443f47 with 87d233b's layout SDC,7_eco,15.6,0.0,5.7,0,0,9425.8,58985,first layout built against 813.8 ps in the working build; flow figures at 813.8 ps; sign-off timing group passed both grades (setup +18.2 ps at 813.8 ps and +66.0 ps at 941 ps; hold +5.6 ps at FF); 15.0% SLVT; full load 28.107 mW at 1.0625 GHz (over the 27.9 mW goal) and 32.375 mW at 1.2288 GHz; tree builder 19.3 ps against its 15 ps bound
 037,2026-12-26,87d233b,7_eco,17.5,0.0,5.4,0,0,9375.8,58857,as run 036 with the tree builder's skew bound at 20 ps (half of the port register window at 813.8 ps) in a fresh clone; the same tree (19.3 ps); sign-off setup +15.5 ps at 813.8 ps and hold +5.2 ps at FF; 13.9% SLVT; full load 27.556 mW at 1.0625 GHz; 490 hold buffers (0 on SRAM inputs); the release 1.5 layout
 038,2026-12-27,uncommitted (87d233b with recovery_setup_margin 12),7_eco,7.5,0.0,5.1,0,0,9367.4,58857,power recovery margin 12 ps in place of 27 ps on run 037's settings; sign-off (--only slack) setup +13.0 ps at 813.8 ps and hold +4.5 ps at FF; full load 27.41 mW at 1.0625 GHz (0.15 mW below run 037); not kept
+039,2026-12-27,72aaf64,7_eco,15.5,0.0,5.2,0,0,9375.8,58857,make signoff RECORD=1 on run 037's build; figures are sign-off's at 813.8 ps (setup +82.9 ps at 941 ps); SIGNOFF PASS on signoff/ddc.toml (29 passed; faults 18 of 18) and signoff/ddc_fast.toml (28 passed) and runs/signoff.csv written for both; own checks and twins as they must be; full load 27.556 mW at 1.0625 GHz and 31.743 mW at 1.2288 GHz with idle 6.82% and 6.79% and partial 19.03% and 19.02%; SLVT 13.85%; IR 0.34%/0.29% (0.39%/0.34% at 1.74 mW per SRAM); 118 minutes
+040,2026-12-27,bf4227f,7_eco,15.5,0.0,5.2,0,0,9375.8,58857,release 1.5: fresh clone with an empty build folder; make eco views at b9fa742 during run 039 then make signoff RELEASE=1 at bf4227f (record and documents only added) with every layout stage up to date; final DEF byte-identical to runs 037 and 039; SIGNOFF PASS with --release on signoff/ddc.toml (30 passed; faults 18 of 18; record 17 of 17) and signoff/ddc_fast.toml (29 passed; record 17 of 17); own checks and twins as they must be; make exit 0 after 107 minutes

@@ -3,18 +3,23 @@
 
 TB_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 TB_MAKEFILE := $(firstword $(MAKEFILE_LIST))
-TB_BUILD ?= build/tb
 TB_TOP = ddc_tb
+# The design's file list and SRAM model come from its design file: design.json for the base
+# design, design_wide.json for the wide-memory derivative, each with its own build folder.
+TB_DESIGN ?= design.json
+TB_BUILD ?= build/tb$(patsubst design%.json,%,$(TB_DESIGN))
+TB_RTL = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(TB_DESIGN)"))["files"]))')
+TB_SRAM_MODELS = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join("$(TB_DIR)/cells/" + m + ".v" for m in json.load(open("$(TB_DESIGN)"))["macros"]))')
 
 # The runs that sign-off makes, by name; each is +test=NAME
-TB_RUNS = vectors workload throttle idle partial datapath release slot_limits enable registers resets
+TB_RUNS = vectors workload throttle idle partial datapath release slot_limits enable registers resets saturation
 TEST ?= workload
 SEED ?= 1
 PERIOD_NS ?= 0.941
 
-TB_SOURCES = $(sort $(wildcard rtl/*.sv)) \
+TB_SOURCES = $(TB_RTL) \
 	$(TB_DIR)/cells/ICGx2_ASAP7_75t_L.v \
-	$(TB_DIR)/cells/fakeram_256x64.v \
+	$(TB_SRAM_MODELS) \
 	$(TB_DIR)/ddc_tb.sv
 TB_FILELIST = $(TB_BUILD)/ddc_tb.f
 TB_PLUSARGS = +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS)

@@ -1,0 +1,25 @@
+// Simulation model of the ASAP7 kit macro fakeram_256x128, with ordinary write behaviour
+module fakeram_256x128 (
+  output reg [127:0] rd_out,
+  input      [7:0]   addr_in,
+  input              we_in,
+  input      [127:0] wd_in,
+  input              clk,
+  input              ce_in
+);
+
+  reg [127:0] mem [0:255];
+
+  // A write returns the old word, as the macro's read-first port does.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 128'bx;
+    end
+  end
+
+endmodule

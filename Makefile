@@ -7,6 +7,7 @@ PYTHON_EXE ?= python3
 include tools/tools.mk
 include flow/flow.mk
 include tb/tb.mk
+include tb/compare.mk
 include signoff/checks.mk
 include flow/scan_chains.mk
 include eco/eco.mk

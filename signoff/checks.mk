@@ -22,6 +22,8 @@ POWER_RESULTS ?= $(DFT_DIR)/power_ratio.txt
 RESET_X_PERIOD_NS ?= $(call grade_period_ns,design_fast.json)
 
 CHECK_PYTHON ?= python3
+# The design's SRAM macro, whose simulation model stands in tb/cells
+CHECK_SRAM ?= fakeram_256x64
 POWER_BENCH ?= tb/ddc_tb.sv
 SCAN_SPREAD ?= 1
 
@@ -41,7 +43,7 @@ dft_expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "the damaged netli
 # chain, and are left out of the expected lengths.
 scan-shift: $(FINAL_NETLIST)
 	$(dft_sim_tools)
-	$(CHECK_PYTHON) signoff/scan_shift.py prepare --netlist $(FINAL_NETLIST) --out $(DFT_DIR)/scan_shift \
+	$(CHECK_PYTHON) signoff/scan_shift.py prepare --netlist $(FINAL_NETLIST) --sram $(CHECK_SRAM) --out $(DFT_DIR)/scan_shift \
 		$(if $(SPARES),--spares $(SPARES))
 	$(call dft_sim,scan_shift_bench,$(DFT_DIR)/scan_shift/files.f,$(DFT_DIR)/scan_shift/sim.log)
 	$(CHECK_PYTHON) signoff/scan_shift.py check --out $(DFT_DIR)/scan_shift \
@@ -51,17 +53,17 @@ scan-shift: $(FINAL_NETLIST)
 # no spare, and on one with a clock gate's test enable tied low. All three must fail.
 scan-shift-bad: $(FINAL_NETLIST)
 	$(dft_sim_tools)
-	$(CHECK_PYTHON) signoff/scan_shift.py prepare --netlist $(FINAL_NETLIST) --out $(DFT_DIR)/scan_shift_bad \
+	$(CHECK_PYTHON) signoff/scan_shift.py prepare --netlist $(FINAL_NETLIST) --sram $(CHECK_SRAM) --out $(DFT_DIR)/scan_shift_bad \
 		--case tests/cases/scan_chain_skip.txt $(if $(SPARES),--spares $(SPARES))
 	$(call dft_sim,scan_shift_bench,$(DFT_DIR)/scan_shift_bad/files.f,$(DFT_DIR)/scan_shift_bad/sim.log)
 	$(call dft_expect_failure,$(CHECK_PYTHON) signoff/scan_shift.py check --out $(DFT_DIR)/scan_shift_bad \
 		--log $(DFT_DIR)/scan_shift_bad/sim.log $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)) --spread $(SCAN_SPREAD),$(DFT_DIR)/scan_shift_bad/check.log,^scan_shift: clk_dsp chains hold)
-	$(CHECK_PYTHON) signoff/scan_shift.py prepare --netlist $(FINAL_NETLIST) --out $(DFT_DIR)/scan_shift_unstitched \
+	$(CHECK_PYTHON) signoff/scan_shift.py prepare --netlist $(FINAL_NETLIST) --sram $(CHECK_SRAM) --out $(DFT_DIR)/scan_shift_unstitched \
 		--case tests/cases/scan_chain_unstitched.txt $(if $(SPARES),--spares $(SPARES))
 	$(call dft_sim,scan_shift_bench,$(DFT_DIR)/scan_shift_unstitched/files.f,$(DFT_DIR)/scan_shift_unstitched/sim.log)
 	$(call dft_expect_failure,$(CHECK_PYTHON) signoff/scan_shift.py check --out $(DFT_DIR)/scan_shift_unstitched \
 		--log $(DFT_DIR)/scan_shift_unstitched/sim.log $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)) --spread $(SCAN_SPREAD),$(DFT_DIR)/scan_shift_unstitched/check.log,^scan_shift: clk_dsp chains hold)
-	$(CHECK_PYTHON) signoff/scan_shift.py prepare --netlist $(FINAL_NETLIST) --out $(DFT_DIR)/scan_shift_gate_closed \
+	$(CHECK_PYTHON) signoff/scan_shift.py prepare --netlist $(FINAL_NETLIST) --sram $(CHECK_SRAM) --out $(DFT_DIR)/scan_shift_gate_closed \
 		--case tests/cases/scan_gate_test_enable_low.txt $(if $(SPARES),--spares $(SPARES))
 	$(call dft_sim,scan_shift_bench,$(DFT_DIR)/scan_shift_gate_closed/files.f,$(DFT_DIR)/scan_shift_gate_closed/sim.log)
 	$(call dft_expect_failure,$(CHECK_PYTHON) signoff/scan_shift.py check --out $(DFT_DIR)/scan_shift_gate_closed \
@@ -70,7 +72,7 @@ scan-shift-bad: $(FINAL_NETLIST)
 # Control outputs known after reset, from an unknown start
 reset-x: $(FINAL_NETLIST)
 	$(dft_sim_tools)
-	$(CHECK_PYTHON) signoff/reset_x.py prepare --netlist $(FINAL_NETLIST) --out $(DFT_DIR)/reset_x \
+	$(CHECK_PYTHON) signoff/reset_x.py prepare --netlist $(FINAL_NETLIST) --sram $(CHECK_SRAM) --out $(DFT_DIR)/reset_x \
 		--period-ns $(RESET_X_PERIOD_NS)
 	$(call dft_sim,reset_x_bench,$(DFT_DIR)/reset_x/files.f,$(DFT_DIR)/reset_x/sim.log)
 	$(CHECK_PYTHON) signoff/reset_x.py check --out $(DFT_DIR)/reset_x --log $(DFT_DIR)/reset_x/sim.log
@@ -78,7 +80,7 @@ reset-x: $(FINAL_NETLIST)
 # The same with the clk_dsp reset pin cut off, which must fail
 reset-x-bad: $(FINAL_NETLIST)
 	$(dft_sim_tools)
-	$(CHECK_PYTHON) signoff/reset_x.py prepare --netlist $(FINAL_NETLIST) --out $(DFT_DIR)/reset_x_bad \
+	$(CHECK_PYTHON) signoff/reset_x.py prepare --netlist $(FINAL_NETLIST) --sram $(CHECK_SRAM) --out $(DFT_DIR)/reset_x_bad \
 		--case tests/cases/reset_dsp_tied_off.txt --period-ns $(RESET_X_PERIOD_NS)
 	$(call dft_sim,reset_x_bench,$(DFT_DIR)/reset_x_bad/files.f,$(DFT_DIR)/reset_x_bad/sim.log)
 	$(call dft_expect_failure,$(CHECK_PYTHON) signoff/reset_x.py check --out $(DFT_DIR)/reset_x_bad \
@@ -86,7 +88,7 @@ reset-x-bad: $(FINAL_NETLIST)
 
 # SLVT share of the final layout
 vt-mix: $(FINAL_DEF)
-	$(CHECK_PYTHON) signoff/vt_mix.py $(FINAL_DEF) --results $(DFT_DIR)/vt_mix.txt
+	$(CHECK_PYTHON) signoff/vt_mix.py $(FINAL_DEF) --sram $(CHECK_SRAM) --results $(DFT_DIR)/vt_mix.txt
 
 # Power of the idle and partial runs against the workload, on the final netlist. The
 # activity files come from the simulator's command line, not from the testbench. A run that
@@ -94,8 +96,8 @@ vt-mix: $(FINAL_DEF)
 POWER_DIR := $(DFT_DIR)/power
 power_runs := workload idle partial
 
-$(POWER_DIR)/files.f: $(FINAL_NETLIST) $(wildcard signoff/*.py) tb/cells/fakeram_256x64.v $(POWER_BENCH)
-	$(CHECK_PYTHON) signoff/power_ratio.py prepare --netlist $(FINAL_NETLIST) --bench $(POWER_BENCH) --out $(POWER_DIR)
+$(POWER_DIR)/files.f: $(FINAL_NETLIST) $(wildcard signoff/*.py) tb/cells/$(CHECK_SRAM).v $(POWER_BENCH)
+	$(CHECK_PYTHON) signoff/power_ratio.py prepare --netlist $(FINAL_NETLIST) --sram $(CHECK_SRAM) --bench $(POWER_BENCH) --out $(POWER_DIR)
 
 $(POWER_DIR)/%.saif: $(POWER_DIR)/files.f $(wildcard tb/*.sv tb/*.svh)
 	$(dft_sim_tools)

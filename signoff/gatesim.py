@@ -428,25 +428,25 @@ class Graph:
                 return chain
 
 
-def sram_model():
-    """The project's model of the SRAM macro, which the testbench uses too."""
+def sram_model(sram):
+    """The project's model of the design's SRAM macro, which the testbench uses too."""
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    path = os.path.join(root, "tb", "cells", "fakeram_256x64.v")
+    path = os.path.join(root, "tb", "cells", f"{sram}.v")
     if not os.path.isfile(path):
         fail(f"no SRAM model {path}")
     return path
 
 
-def prepare(netlist, folder):
+def prepare(netlist, folder, sram):
     """Write the simulation copy of a netlist, its cell wrappers and the list of model files."""
     os.makedirs(folder, exist_ok=True)
     files, outputs, ports = cell_models()
-    check_cells(netlist, outputs, {"fakeram_256x64"})
+    check_cells(netlist, outputs, {sram})
     wrappers = os.path.join(folder, "cells.v")
     write_cell_wrappers(wrappers, netlist, outputs, ports)
     copy = os.path.join(folder, "netlist.v")
     netlist.write(copy, rename=model_name)
-    return files + [wrappers, sram_model(), copy], outputs
+    return files + [wrappers, sram_model(sram), copy], outputs
 
 
 def apply_case(netlist, graph, case_path):

@@ -23,7 +23,7 @@ def bench_folder():
 
 def prepare(args):
     netlist = gatesim.Netlist(args.netlist)
-    files, _outputs = gatesim.prepare(netlist, args.out)
+    files, _outputs = gatesim.prepare(netlist, args.out, args.sram)
     bench = args.bench or os.path.join(bench_folder(), "ddc_tb.sv")
     if not os.path.isfile(bench):
         fail(f"no testbench {bench}")
@@ -122,14 +122,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("step", choices=["prepare", "check"])
     parser.add_argument("--netlist", help="final netlist, simulated or, for check, recorded")
+    parser.add_argument("--sram", help="the design's SRAM macro, whose model tb/cells holds (prepare)")
     parser.add_argument("--out", required=True, help="folder of the runs")
     parser.add_argument("--results", help="file for the figures")
     parser.add_argument("--spef", help="parasitics that the reports used, for the record")
     parser.add_argument("--bench", help="testbench, tb/ddc_tb.sv unless given")
     args = parser.parse_args()
     if args.step == "prepare":
-        if not args.netlist:
-            fail("prepare needs --netlist")
+        if not args.netlist or not args.sram:
+            fail("prepare needs --netlist and --sram")
         prepare(args)
     else:
         if not args.results or not args.netlist or not args.spef:

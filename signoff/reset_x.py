@@ -87,9 +87,9 @@ endmodule
 
 def prepare(args):
     netlist = gatesim.Netlist(args.netlist)
-    files, outputs = gatesim.prepare(netlist, args.out)
+    files, outputs = gatesim.prepare(netlist, args.out, args.sram)
     if args.case:
-        graph = gatesim.Graph(netlist, outputs, {"fakeram_256x64": {"rd_out"}})
+        graph = gatesim.Graph(netlist, outputs, {args.sram: {"rd_out"}})
         replace = gatesim.apply_case(netlist, graph, args.case)
         netlist.write(os.path.join(args.out, "netlist.v"), rename=gatesim.model_name,
                       replace_pins=replace)
@@ -140,6 +140,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("step", choices=["prepare", "check"])
     parser.add_argument("--netlist", help="netlist to simulate")
+    parser.add_argument("--sram", required=True, help="the design's SRAM macro, whose model tb/cells holds")
     parser.add_argument("--out", required=True, help="folder for the generated files")
     parser.add_argument("--case", help="test case that damages a copy of the netlist")
     parser.add_argument("--log", help="simulation log")

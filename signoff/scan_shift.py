@@ -117,8 +117,8 @@ def measure(pattern, seen):
 
 def prepare(args):
     netlist = gatesim.Netlist(args.netlist)
-    files, outputs = gatesim.prepare(netlist, args.out)
-    graph = gatesim.Graph(netlist, outputs, {"fakeram_256x64": {"rd_out"}})
+    files, outputs = gatesim.prepare(netlist, args.out, args.sram)
+    graph = gatesim.Graph(netlist, outputs, {args.sram: {"rd_out"}})
     if args.case:
         replace = gatesim.apply_case(netlist, graph, args.case)
         netlist.write(os.path.join(args.out, "netlist.v"), rename=gatesim.model_name,
@@ -246,6 +246,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("step", choices=["prepare", "check"])
     parser.add_argument("--netlist", help="netlist to simulate")
+    parser.add_argument("--sram", required=True, help="the design's SRAM macro, whose model tb/cells holds")
     parser.add_argument("--out", required=True, help="folder for the generated files")
     parser.add_argument("--chains", help="chain report of the stitch, checked when given")
     parser.add_argument("--spread", type=int, default=1,

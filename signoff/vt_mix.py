@@ -38,6 +38,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("layout", help="final DEF, or the final netlist (.v)")
     parser.add_argument("--results", required=True, help="file for the figures")
+    parser.add_argument("--sram", required=True, help="the design's SRAM macro, whose model tb/cells holds")
     args = parser.parse_args()
     if not os.path.isfile(args.layout):
         fail(f"no layout {args.layout}")
@@ -55,7 +56,7 @@ def main():
             other[master] = other.get(master, 0) + 1
         elif not PHYSICAL_ONLY.match(match.group(1)):
             counts[VT_OF_SUFFIX[match.group(2)]] += 1
-    unknown = sorted(name for name in other if name != "fakeram_256x64")
+    unknown = sorted(name for name in other if name != args.sram)
     if unknown:
         fail(f"cells of no known threshold voltage: {', '.join(unknown[:10])}")
     total = sum(counts.values())
@@ -67,7 +68,7 @@ def main():
     for vt in ("SLVT", "LVT", "RVT"):
         lines.append(f"{vt.lower()}_cells {counts[vt]}")
         lines.append(f"{vt.lower()}_pct {share[vt]:.2f}")
-    lines.append(f"macros {other.get('fakeram_256x64', 0)}")
+    lines.append(f"macros {other.get(args.sram, 0)}")
     lines.append(f"slvt_limit_pct {SLVT_LIMIT_PCT}")
     os.makedirs(os.path.dirname(os.path.abspath(args.results)), exist_ok=True)
     open(args.results, "w").write("\n".join(lines) + "\n")

@@ -1,6 +1,7 @@
 # Equivalence of the last CI netlist with the RTL, included by tools/tools.mk
 
-EQUIV_DIR = $(BUILD)/equiv
+# Each design proves its own netlist in a folder of its own: build/equiv for the base design
+EQUIV_DIR = $(BUILD)/equiv$(if $(filter-out ddc,$(FLOW_BLOCK)),_$(FLOW_BLOCK))
 EQUIV_STAGE = 3_place
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 300
@@ -9,7 +10,7 @@ EQUIV_JOB_TEMPLATE = $(TOOLS_DIR)/equiv_job.yaml.in
 EQUIV_PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(EQUIV_THREADS)
 
 # Design description
-design_field = $(shell $(PYTHON_EXE) -c 'import json; d = json.load(open("design.json")); print($(1))')
+design_field = $(shell $(PYTHON_EXE) -c 'import json; d = json.load(open("$(DESIGN_FILE)")); print($(1))')
 EQUIV_TOP = $(call design_field,d["top"])
 EQUIV_RTL = $(call design_field,*d["files"])
 EQUIV_CLOCKS = $(call design_field,*(clock["port"] for clock in d["clocks"]))
@@ -27,7 +28,7 @@ EQUIV_LIBERTY = $(foreach vt,L R SL, \
 	$(EQUIV_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
 	$(EQUIV_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
 	$(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
-	$(EQUIV_LIB_DIR)/fakeram_256x64.lib
+	$(EQUIV_LIB_DIR)/$(SYNTH_SRAM).lib
 
 # Job file lists and maps
 equiv_empty :=

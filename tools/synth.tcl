@@ -4,6 +4,7 @@ set top $::env(DESIGN_TOP)
 set out $::env(SYNTH_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
+set sram $::env(SYNTH_SRAM)
 
 set_thread_count $::env(FLOW_THREADS)
 
@@ -17,11 +18,11 @@ foreach vt {L SL} {
         $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib]
 }
-read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/$sram.lib
 read_lef [list $platform/lef/asap7_tech_1x_201209.lef \
     $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-    $platform/lef/fakeram_256x64.lef]
+    $platform/lef/$sram.lef]
 flow_source $platform/setRC.tcl
 
 # Cells

@@ -20,9 +20,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has a typical view only, so it is timed at every corner with twice the cell derate.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# The SRAM (fakeram_256x64, or fakeram_256x128 in ddc_wide) has a typical view only, so it is
+# timed at every corner with twice the cell derate. Each design loads its own SRAM view alone.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x*]
 
 # Crossings
 # The clocks are asynchronous. Every path between them ends in a ddc_sync first stage or is a

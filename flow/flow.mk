@@ -1,42 +1,74 @@
 # Synthesis and layout stages of the DDC, after tools/tools.mk
 
 FLOW_BLOCK ?= ddc
+export FLOW_BLOCK
 PYTHON_EXE ?= python3
 export PYTHON_EXE
 NUM_CARRIERS ?= 4
 BUILD ?= build
 
-SYNTH_DIR = $(BUILD)/synth
 FLOW_BUILD = $(BUILD)/flow/$(FLOW_BLOCK)
 FLOW_LIB = flow/lib
 FLOW_BLOCK_DIR = flow/$(FLOW_BLOCK)
-RTL_FILES = $(sort $(wildcard rtl/*.sv))
-SDC_FILES = $(sort $(wildcard constraints/*.sdc))
-NETLIST = $(SYNTH_DIR)/$(FLOW_BLOCK).v
 
-export DESIGN_TOP = $(FLOW_BLOCK)
+# Base design
+# A derivative keeps the top module and sets what differs in flow/BLOCK/block.mk. Constraints
+# named after a derivative are its own and stay out of the base stamps.
+DESIGN_TOP = ddc
+DESIGN_FILE = design.json
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_SRAM = fakeram_256x64
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
+SDC_FILES = $(filter-out constraints/ddc_wide_%,$(sort $(wildcard constraints/*.sdc)))
+SYNTH_SDC = constraints/ddc_flow.sdc
+FLOW_SDC = constraints/ddc_flow.sdc
+BLOCK_SETUP = $(FLOW_BLOCK_DIR)/setup.tcl
+BLOCK_FLOORPLAN = $(FLOW_BLOCK_DIR)/floorplan.tcl
+BLOCK_CLOCK = $(FLOW_BLOCK_DIR)/clock.tcl
+BLOCK_ECO = $(FLOW_BLOCK_DIR)/eco.tcl
+# Speed grades by their name part in the views: none for 1.0625 GHz, _fast for 1.2288 GHz. Each
+# has Liberty at both corners from its own views constraints, and its functional SDC.
+VIEW_GRADES = plain _fast
+VIEW_MODES = func fast_func shift
+VIEW_DESIGN_plain = design.json
+VIEW_DESIGN__fast = design_fast.json
+VIEWS_STAMP = $(VIEWS_DIR)/views.md5
+VIEWS_CHECK_REPORT = $(VIEWS_DIR)/views_check
+VIEW_COPY = cp
+VIEW_INPUTS =
+VIEW_EXTRAS = scan-chains
+FLOW_TESTS = $(BUILD)/tests
+
+ifneq ($(FLOW_BLOCK),$(DESIGN_TOP))
+include $(FLOW_BLOCK_DIR)/block.mk
+endif
+
+NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+export DESIGN_TOP
 export NUM_CARRIERS FLOW_THREADS
-export SYNTH_DIR
-export SYNTH_SDC = constraints/ddc_flow.sdc
+export SYNTH_DIR SYNTH_SRAM SYNTH_SDC
 export RTL_FILES
-export FLOW_SDC = constraints/ddc_flow.sdc
+export FLOW_SDC
 export FLOW_BLOCK_DIR
 export FLOW_BUILD_DIR = $(FLOW_BUILD)
 export FLOW_NETLIST = $(NETLIST)
 export FLOW_SCAN_REPLACE = $(FLOW_LIB)/scan_replace.tcl
 export FLOW_SCAN_STITCH = $(FLOW_LIB)/scan_stitch.tcl
 
-STAGE_COMMON = $(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_BLOCK_DIR)/setup.tcl $(PNR_HOOKS) $(SDC_FILES)
+STAGE_COMMON = $(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(BLOCK_SETUP) $(PNR_HOOKS) $(SDC_FILES)
 
 .DELETE_ON_ERROR:
 FORCE:
 
 # Stamp of the prerequisites' checksums and of the command line given as argument. It is
 # rewritten only when a sum differs, so a stage runs again on a change of content, not of date.
+# Parallel sub-makes can write the same stamp at once, so each writes its own temporary file
+# (named by the shell's process ID) and replaces the stamp in one rename.
 define stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
+	@new=$@.$$$$.new; { md5sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "changed: $@"; fi
 endef
 
 # Layout stage from its script in flow/lib, with the log kept beside the results
@@ -49,7 +81,7 @@ endef
 
 # Synthesis
 $(SYNTH_DIR)/inputs.md5: $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) FORCE
-	$(call stamp,$(SYNTH_RUN) NUM_CARRIERS=$(NUM_CARRIERS))
+	$(call stamp,$(SYNTH_RUN) NUM_CARRIERS=$(NUM_CARRIERS) SYNTH_SRAM=$(SYNTH_SRAM))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.md5
 	@mkdir -p $(SYNTH_DIR)/stages
@@ -59,7 +91,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.md5
 synth: $(NETLIST)
 
 # Floorplan, power grid and placement
-$(FLOW_BUILD)/1_floorplan.md5: $(NETLIST) $(FLOW_LIB)/floorplan.tcl $(FLOW_BLOCK_DIR)/floorplan.tcl \
+$(FLOW_BUILD)/1_floorplan.md5: $(NETLIST) $(FLOW_LIB)/floorplan.tcl $(BLOCK_FLOORPLAN) \
         $(FLOW_SCAN_REPLACE) $(STAGE_COMMON) FORCE
 	$(call stamp,$(PNR_RUN))
 $(FLOW_BUILD)/1_floorplan.odb $(FLOW_BUILD)/1_floorplan.def &: $(FLOW_BUILD)/1_floorplan.md5
@@ -76,7 +108,7 @@ $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/3_place.def &: $(FLOW_BUILD)/3_place.md5
 	$(call run_stage,place)
 
 # Clock tree, routing and the final layout
-$(FLOW_BUILD)/4_cts.md5: $(FLOW_BUILD)/3_place.odb $(FLOW_LIB)/cts.tcl $(FLOW_BLOCK_DIR)/clock.tcl $(STAGE_COMMON) FORCE
+$(FLOW_BUILD)/4_cts.md5: $(FLOW_BUILD)/3_place.odb $(FLOW_LIB)/cts.tcl $(BLOCK_CLOCK) $(STAGE_COMMON) FORCE
 	$(call stamp,$(PNR_RUN))
 $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/4_cts.def &: $(FLOW_BUILD)/4_cts.md5
 	$(call run_stage,cts)
@@ -98,7 +130,7 @@ $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FL
 	$(call run_stage,finish)
 
 # ECO on the final layout
-$(FLOW_BUILD)/7_eco.md5: $(FLOW_BUILD)/6_final.odb $(FLOW_LIB)/eco.tcl $(FLOW_BLOCK_DIR)/eco.tcl \
+$(FLOW_BUILD)/7_eco.md5: $(FLOW_BUILD)/6_final.odb $(FLOW_LIB)/eco.tcl $(BLOCK_ECO) \
         $(FLOW_LIB)/merge_gds.py $(STAGE_COMMON) FORCE
 	$(call stamp,$(PNR_RUN) $(PYTHON_EXE))
 $(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/7_eco.def $(FLOW_BUILD)/7_eco.v $(FLOW_BUILD)/7_eco.gds \
@@ -113,31 +145,26 @@ $(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/7_eco.def $(FLOW_BUILD)/7_eco.v $(FLOW_BUI
 VIEWS_DIR = $(BUILD)/views
 VIEW_STAGE = $(if $(wildcard $(FLOW_BUILD)/7_eco.odb),7_eco,6_final)
 VIEW_CORNERS = ss ff
-VIEW_MODES = func fast_func shift
 export VIEWS_DIR VIEW_STAGE
-# Speed grades by their name part in the views: none for 1.0625 GHz, _fast for 1.2288 GHz. Each
-# has Liberty at both corners from its own views constraints, and its functional SDC.
-VIEW_GRADES = plain _fast
 view_grade = $(filter-out plain,$(1))
 VIEW_LIBS = $(foreach grade,$(VIEW_GRADES),$(VIEW_CORNERS:%=$(call view_grade,$(grade))_%.lib))
+VIEW_OUTPUTS = $(addprefix $(VIEWS_DIR)/$(FLOW_BLOCK),.gds .lef .v .spef $(VIEW_LIBS) $(VIEW_MODES:%=_%.sdc))
 # clk_dsp period of each grade in ps, from its design file
 VIEW_PERIOD_PS = $(shell $(PYTHON_EXE) -c 'import json; print(round(1000 * json.load(open("$(1)"))["clocks"][0]["period_ns"], 3))')
-VIEW_DESIGN_plain = design.json
-VIEW_DESIGN__fast = design_fast.json
 
-$(VIEWS_DIR)/views.md5: $(FLOW_BUILD)/$(VIEW_STAGE).odb $(FLOW_BUILD)/$(VIEW_STAGE).gds $(FLOW_BUILD)/$(VIEW_STAGE).spef \
-        $(FLOW_LIB)/model.tcl $(FLOW_LIB)/abstract.tcl $(FLOW_LIB)/modes.tcl $(STAGE_COMMON) FORCE
+$(VIEWS_STAMP): $(FLOW_BUILD)/$(VIEW_STAGE).odb $(FLOW_BUILD)/$(VIEW_STAGE).gds $(FLOW_BUILD)/$(VIEW_STAGE).spef \
+        $(FLOW_LIB)/model.tcl $(FLOW_LIB)/abstract.tcl $(FLOW_LIB)/modes.tcl $(VIEW_INPUTS) $(STAGE_COMMON) FORCE
 	$(call stamp,$(PNR_RUN) $(VIEW_STAGE))
-$(addprefix $(VIEWS_DIR)/$(FLOW_BLOCK),.gds .lef .v .spef $(VIEW_LIBS) $(VIEW_MODES:%=_%.sdc)) &: $(VIEWS_DIR)/views.md5
+$(VIEW_OUTPUTS) &: $(VIEWS_STAMP)
 	@mkdir -p $(FLOW_BUILD)/logs
 	@echo "views of $(VIEW_STAGE)"
-	@cp $(FLOW_BUILD)/$(VIEW_STAGE).gds $(VIEWS_DIR)/$(FLOW_BLOCK).gds
-	@cp $(FLOW_BUILD)/$(VIEW_STAGE).spef $(VIEWS_DIR)/$(FLOW_BLOCK).spef
+	@$(VIEW_COPY) $(FLOW_BUILD)/$(VIEW_STAGE).gds $(VIEWS_DIR)/$(FLOW_BLOCK).gds
+	@$(VIEW_COPY) $(FLOW_BUILD)/$(VIEW_STAGE).spef $(VIEWS_DIR)/$(FLOW_BLOCK).spef
 	@cp $(FLOW_BUILD)/$(VIEW_STAGE)_spares.txt $(VIEWS_DIR)/$(FLOW_BLOCK)_spares.txt
 	@$(PNR_RUN) $(FLOW_LIB)/abstract.tcl > $(FLOW_BUILD)/logs/abstract.log 2>&1 \
 	    || { tail -n 30 $(FLOW_BUILD)/logs/abstract.log; exit 1; }
 	@for grade in $(foreach grade,$(VIEW_GRADES),'$(call view_grade,$(grade))'); do for corner in $(VIEW_CORNERS); do \
-	    VIEW_GRADE=$$grade VIEW_SDC=constraints/$(FLOW_BLOCK)$${grade}_views.sdc VIEW_CORNER=$$corner \
+	    VIEW_GRADE=$$grade VIEW_SDC=constraints/$(DESIGN_TOP)$${grade}_views.sdc VIEW_CORNER=$$corner \
 	        $(PNR_RUN) $(FLOW_LIB)/model.tcl > $(FLOW_BUILD)/logs/model$${grade}_$$corner.log 2>&1 \
 	        || { tail -n 30 $(FLOW_BUILD)/logs/model$${grade}_$$corner.log; exit 1; }; \
 	done; done
@@ -157,7 +184,7 @@ $(addprefix $(VIEWS_DIR)/$(FLOW_BLOCK),.gds .lef .v .spef $(VIEW_LIBS) $(VIEW_MO
 VIEW_CHECK_GRADE = plain
 VIEW_CHECK_VIEWS = $(VIEWS_DIR)
 VIEW_CHECK_DIR = $(FLOW_BUILD)/views_check$(call view_grade,$(VIEW_CHECK_GRADE))
-VIEW_CHECK_RST = $(VIEWS_DIR)/views_check$(call view_grade,$(VIEW_CHECK_GRADE)).rst
+VIEW_CHECK_RST = $(VIEWS_CHECK_REPORT)$(call view_grade,$(VIEW_CHECK_GRADE)).rst
 VIEW_CHECK_NOTES = doc/integration.rst
 VIEW_CHECK_TIMEOUT = 900
 
@@ -166,18 +193,18 @@ views-check: FLOW_THREADS = 4
 views-check:
 	@mkdir -p $(VIEW_CHECK_DIR)
 	@rm -f $(VIEW_CHECK_DIR)/*.txt $(VIEW_CHECK_RST)
-	@$(PYTHON_EXE) $(FLOW_LIB)/check_views.py netlist --interface doc/interface.rst --out $(VIEW_CHECK_DIR)
+	@$(PYTHON_EXE) $(FLOW_LIB)/check_views.py netlist --interface doc/interface.rst --out $(VIEW_CHECK_DIR) --block $(FLOW_BLOCK)
 	@for side in flat chip; do for corner in $(VIEW_CORNERS); do \
 	    VIEW_CHECK=$$side VIEW_CORNER=$$corner VIEWS_DIR=$(VIEW_CHECK_VIEWS) VIEW_CHECK_DIR=$(VIEW_CHECK_DIR) \
 	    VIEW_GRADE='$(call view_grade,$(VIEW_CHECK_GRADE))' \
-	    VIEW_SDC=constraints/$(FLOW_BLOCK)$(call view_grade,$(VIEW_CHECK_GRADE))_views.sdc \
+	    VIEW_SDC=constraints/$(DESIGN_TOP)$(call view_grade,$(VIEW_CHECK_GRADE))_views.sdc \
 	    VIEW_PERIOD_PS=$(call VIEW_PERIOD_PS,$(VIEW_DESIGN_$(VIEW_CHECK_GRADE))) \
 	        timeout $(VIEW_CHECK_TIMEOUT) $(PNR_RUN) $(FLOW_LIB)/check_views.tcl > $(VIEW_CHECK_DIR)/$${side}_$$corner.log 2>&1 \
 	        || { tail -n 30 $(VIEW_CHECK_DIR)/$${side}_$$corner.log; echo "views check: the $$side session at $$corner failed"; exit 1; }; \
 	done; done
 	@$(PYTHON_EXE) $(FLOW_LIB)/check_views.py compare --interface doc/interface.rst --notes $(VIEW_CHECK_NOTES) \
 	    --views $(VIEW_CHECK_VIEWS) --work $(VIEW_CHECK_DIR) --layout $(FLOW_BUILD)/$(VIEW_STAGE).def --rst $(VIEW_CHECK_RST) \
-	    --grade='$(call view_grade,$(VIEW_CHECK_GRADE))'
+	    --grade='$(call view_grade,$(VIEW_CHECK_GRADE))' --block $(FLOW_BLOCK) --files $(notdir $(VIEW_OUTPUTS))
 
 
 # The check must fail on each damaged copy of the views that tests/cases/damaged_views.py makes:
@@ -219,9 +246,8 @@ finish: $(FLOW_BUILD)/6_final.gds
 eco: $(FLOW_BUILD)/7_eco.gds
 views:
 	@$(MAKE) --no-print-directory view-files
-	@$(MAKE) --no-print-directory scan-chains
-	@$(MAKE) --no-print-directory views-check VIEW_CHECK_GRADE=plain
-	@$(MAKE) --no-print-directory views-check VIEW_CHECK_GRADE=_fast
+	@$(foreach target,$(VIEW_EXTRAS),$(MAKE) --no-print-directory $(target) &&) true
+	@$(foreach grade,$(VIEW_GRADES),$(MAKE) --no-print-directory views-check VIEW_CHECK_GRADE=$(grade) &&) true
 view-files: $(VIEWS_DIR)/$(FLOW_BLOCK).gds
 
 # Checks
@@ -243,15 +269,15 @@ flow-ci: flow-check floorplan-check
 
 # The floorplan check must fail on a placed layout with one SRAM turned the wrong way.
 floorplan-check-test: $(FLOW_BUILD)/3_place.def
-	@mkdir -p $(BUILD)/tests
-	@CASE_DEF=$(BUILD)/tests/flipped_macro.def CASE_STAGE=3_place \
-	    $(PNR_RUN) tests/cases/flipped_macro.tcl > $(BUILD)/tests/flipped_macro.log 2>&1
-	@if CHECK_DEF=$(BUILD)/tests/flipped_macro.def CHECK_SPARES=$(FLOW_BUILD)/3_place_spares.txt \
+	@mkdir -p $(FLOW_TESTS)
+	@CASE_DEF=$(FLOW_TESTS)/flipped_macro.def CASE_STAGE=3_place \
+	    $(PNR_RUN) tests/cases/flipped_macro.tcl > $(FLOW_TESTS)/flipped_macro.log 2>&1
+	@if CHECK_DEF=$(FLOW_TESTS)/flipped_macro.def CHECK_SPARES=$(FLOW_BUILD)/3_place_spares.txt \
 	        $(PNR_RUN) $(FLOW_BLOCK_DIR)/check_floorplan.tcl \
-	        > $(BUILD)/tests/check_flipped_macro.log 2>&1; then \
+	        > $(FLOW_TESTS)/check_flipped_macro.log 2>&1; then \
 	    echo "floorplan check passed a flipped SRAM"; exit 1; \
 	fi
-	@grep '^FAULT' $(BUILD)/tests/check_flipped_macro.log
+	@grep '^FAULT' $(FLOW_TESTS)/check_flipped_macro.log
 	@echo "floorplan check failed on the flipped SRAM, as it must"
 
 # Hold buffers of the last layout by the class of path that they serve and the stage that added them

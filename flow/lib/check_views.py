@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 SCRIPT = "flow/lib/check_views.py"
+# Name of the views, the block's own or a derivative's (--block)
 BLOCK = "ddc"
 INSTANCES = ("u_ddc0", "u_ddc1")
 CORNERS = ("ss", "ff")
@@ -55,7 +56,6 @@ NOT_COMPARED = (
     "their pins, direction and capacitance are compared",
     "minimum period and pulse width arcs: the flat timing has no figure to hold them to",
     "delay and check tables away from a sharp input and 4 fF: both sides are timed at that one point",
-    "ddc.gds, ddc.spef, ddc_func.sdc, ddc_fast_func.sdc and ddc_shift.sdc: only checked to exist",
 )
 
 # DEF orientations, and OpenROAD's names for them
@@ -389,10 +389,13 @@ def compare_resets(ports, corner, flat, chip, unchecked):
 
 
 # The capacitance attribute of every pin of a Liberty view. A timer that reads rise_capacitance
-# and fall_capacitance never sees it, so it is read from the text.
+# and fall_capacitance never sees it, so it is read from the text. Where one flop drives two
+# outputs (scan_out[0] and an AXI data bit, for example), the model marks them as the same
+# signal ahead of the capacitance.
 def read_liberty_capacitance(path):
     return {pin: float(value) for pin, value in
-            re.findall(r'pin\("([^"]+)"\) \{\s*direction : \w+;\s*(?:clock : true;\s*)?capacitance : ([\d.]+);',
+            re.findall(r'pin\("([^"]+)"\) \{\s*direction : \w+;\s*(?:clock : true;\s*)?(?:same_signal : "[^"]*";\s*)?'
+                       r'capacitance : ([\d.]+);',
                        Path(path).read_text())}
 
 
@@ -748,7 +751,7 @@ def signed(value, digits):
 def compare(args):
     faults = []
     views = Path(args.views)
-    for name in VIEW_FILES:
+    for name in args.files:
         if not (views / name).is_file() or (views / name).stat().st_size == 0:
             faults.append(f"{name} is missing or empty")
     ports = read_interface(args.interface)
@@ -756,6 +759,8 @@ def compare(args):
     abstract = compare_abstract(args, ports, faults)
     rows, capacitance_rows, unchecked = compare_timing(args, ports, faults)
     unchecked.extend(NOT_COMPARED)
+    existing = [name for name in args.files if not name.endswith((".lef", ".v", ".lib"))]
+    unchecked.append(f"{', '.join(existing[:-1])} and {existing[-1]}: only checked to exist")
 
     header = ("Group", "Figure", "Corner", "Ports", "Liberty (ps)", "Flat (ps)", "Difference (ps)", "Result")
     table = []
@@ -815,11 +820,13 @@ def compare(args):
 
 
 def main():
+    global grade, BLOCK
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     netlist = commands.add_parser("netlist", help="chip netlist and port list")
     netlist.add_argument("--interface", required=True)
     netlist.add_argument("--out", required=True)
+    netlist.add_argument("--block", default=BLOCK, help="name of the views")
     check = commands.add_parser("compare", help="compare the views with the layout")
     check.add_argument("--interface", required=True)
     check.add_argument("--notes", required=True)
@@ -829,9 +836,11 @@ def main():
     check.add_argument("--rst", required=True)
     check.add_argument("--grade", choices=sorted(GRADES), required=True,
                        help="the speed grade's name part in the Liberty views: '' or _fast")
+    check.add_argument("--block", default=BLOCK, help="name of the views")
+    check.add_argument("--files", nargs="+", default=VIEW_FILES, help="view files that must exist")
     args = parser.parse_args()
-    global grade
     grade = getattr(args, "grade", "")
+    BLOCK = args.block
     if args.command == "netlist":
         write_netlist(args)
         return 0

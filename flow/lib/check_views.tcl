@@ -34,8 +34,8 @@ set corners [list $corner]
 read_libraries
 
 if {$side eq "chip"} {
-    read_lef $views_dir/$design_top.lef
-    read_liberty -corner $corner $views_dir/${design_top}${grade}_$corner.lib
+    read_lef $views_dir/$view_name.lef
+    read_liberty -corner $corner $views_dir/${view_name}${grade}_$corner.lib
     read_verilog $check_dir/chip.v
     link_design ddc_pair
 
@@ -43,7 +43,7 @@ if {$side eq "chip"} {
     # The plan does not say where the modem places the two blocks, so they stand side by side
     # with the second mirrored about its vertical axis. The link pins then face outwards and
     # the two AXI ports face each other across a 21.6 um channel.
-    set master [[ord::get_db] findMaster $design_top]
+    set master [[ord::get_db] findMaster $view_name]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set width [expr {double([$master getWidth]) / $dbu}]
     set height [expr {double([$master getHeight]) / $dbu}]
@@ -153,7 +153,7 @@ foreach clock {clk_dsp pclk} {
     puts $report "period $clock [get_property [get_clocks $clock] period]"
 }
 if {$side eq "chip"} {
-    foreach pin [get_lib_pins ${design_top}${grade}_$corner/$design_top/*] {
+    foreach pin [get_lib_pins ${view_name}${grade}_$corner/$view_name/*] {
         puts $report "liberty_pin [get_name $pin] [get_property $pin direction]"
     }
 }

@@ -3,6 +3,9 @@
 set flow_lib_dir [file dirname [info script]]
 source $::env(FLOW_BLOCK_DIR)/setup.tcl
 source $flow_lib_dir/spares.tcl
+if {![info exists view_name]} {
+    set view_name $design_top
+}
 set build_dir $::env(FLOW_BUILD_DIR)
 set_thread_count $::env(FLOW_THREADS)
 

@@ -17,5 +17,5 @@ set clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 read_spef $build_dir/$stage.spef
 
-write_timing_model -library_name ddc${grade}_$corner -cell_name $design_top \
-    $views_dir/${design_top}${grade}_$corner.lib
+write_timing_model -library_name ${view_name}${grade}_$corner -cell_name $view_name \
+    $views_dir/${view_name}${grade}_$corner.lib

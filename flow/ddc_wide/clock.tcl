@@ -1,0 +1,3 @@
+# ddc_wide clock trees: the base design's
+
+source [file join [file dirname [info script]] .. ddc clock.tcl]

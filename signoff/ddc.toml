@@ -1,6 +1,6 @@
 # Sign-off of the 1.0625 GHz grade (clk_dsp 941 ps). The planted faults are the design's, not a
 # grade's, and run here only; ddc_fast.toml signs off the same layout at 1.2288 GHz.
-include = ["signoff/ddc.limits.toml", "signoff/ddc_common.toml"]
+include = ["signoff/ddc.limits.toml", "signoff/ddc_common.toml", "signoff/ddc_base.toml"]
 design = "design.json"
 
 # Modes of the 1.0625 GHz grade

@@ -1,13 +1,7 @@
-# Port budgets, scan, crossings and power of the block, shared by the configurations of both
-# speed grades (1.0625 GHz in ddc.toml, 1.2288 GHz in ddc_fast.toml), which name their own modes
-# and functional constraints
+# Port budgets, scan, crossings and power of the block, shared by the base design's two speed
+# grades (ddc.toml, ddc_fast.toml) and the wide-memory derivative (ddc_wide.toml), which name
+# their own modes, files and SRAM
 patience = 3
-
-# One layout serves both grades
-[files]
-synth = "build/synth/ddc.v"
-def = "build/flow/ddc/7_eco.def"
-gds = "build/flow/ddc/7_eco.gds"
 
 # Port drive and load at the integrator's edge
 [[timing.port]]
@@ -42,9 +36,6 @@ name = "*"
 modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
-
-[[macro]]
-name = "fakeram_256x64"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -17,16 +17,20 @@ SIGNOFF_CONFIG = signoff/ddc.toml
 # The 1.2288 GHz grade: the same layout, its own limits, design file and functional constraints
 SIGNOFF_FAST_CONFIG = signoff/ddc_fast.toml
 
-# Hand-off: layout views and the power reports of idle, one-carrier and full load
-all: views power-ratio power-ratio-fast
+# Hand-off of both designs: layout views and the power reports of idle, one-carrier and full load
+all: layouts
+	$(MAKE) -j3 power-ratio power-ratio-fast power-ratio-wide
+
+power-ratio-wide:
+	$(MAKE) --no-print-directory FLOW_BLOCK=ddc_wide power-ratio
 
 # Checks run on every landing. Sign-off's bench, coverage and mutant checks take most of the
 # time, building the testbench for each, so the layout checks run beside them.
 ci:
-	$(MAKE) -j4 ci-checks
+	$(MAKE) -j6 ci-checks
 
 ci-checks: model-check ci-signoff ci-signoff-fast flow-ci equiv-ci ci-early ci-early-fast grade-design-check \
-        floorplan-check-test rtl-checks
+        floorplan-check-test rtl-checks ci-signoff-wide ci-flow-wide ci-pin-table port-compare
 
 model-check: vectors-check
 	$(PYTHON_EXE) model/gen_sincos_table.py --check
@@ -44,6 +48,24 @@ ci-early: $(FLOW_BUILD)/3_place.def
 
 ci-early-fast: $(FLOW_BUILD)/3_place.def
 	signoff run $(SIGNOFF_FAST_CONFIG) --early $(FLOW_BUILD)/3_place.def --out $(BUILD)/signoff/early_fast
+
+# The wide-memory derivative: its testbench runs, coverage and mutants, and its flow through
+# placement with the equivalence proof, the floorplan check's twin and the early sign-off, in a
+# make of its own beside the base design's
+WIDE_SIGNOFF_CONFIG = signoff/ddc_wide.toml
+
+ci-signoff-wide:
+	signoff run $(WIDE_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_wide
+
+ci-flow-wide:
+	$(MAKE) --no-print-directory FLOW_BLOCK=ddc_wide flow-ci equiv-ci floorplan-check-test ci-early-block
+
+ci-early-block: $(FLOW_BUILD)/3_place.def
+	signoff run signoff/$(FLOW_BLOCK).toml --early $(FLOW_BUILD)/3_place.def --out $(BUILD)/signoff/early_$(FLOW_BLOCK)
+
+# The derivative's pin table against the base design's placed pins
+ci-pin-table: flow-ci
+	$(MAKE) --no-print-directory FLOW_BLOCK=ddc_wide pin-table-check
 
 # Each grade's design file is design.json with only clk_dsp's period changed. The check must
 # fail on design.json read as the 1.2288 GHz grade's file.
@@ -63,20 +85,32 @@ $(error RELEASE=1 compares with the committed record, so it cannot be given with
 endif
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
-# The own checks run beside the sign-off command, since they are mostly single-threaded
-# simulations.
-signoff: eco views
-	$(MAKE) -j6 signoff-runs own-checks
+# The two designs' layouts are built side by side. The own checks run beside the sign-off
+# command, since they are mostly single-threaded simulations.
+signoff: layouts
+	$(MAKE) -j6 signoff-runs own-checks own-checks-wide
 
-# Both grades sign off the one layout, one after the other.
+layouts:
+	$(MAKE) -j2 layout-base layout-wide
+
+layout-base: eco views
+
+layout-wide:
+	$(MAKE) --no-print-directory FLOW_BLOCK=ddc_wide eco views
+
+# Both grades sign off the base design's one layout, then the derivative signs off its own, one
+# run after the other.
 signoff-runs:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ddc
 	signoff run $(SIGNOFF_FAST_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ddc_fast
+	signoff run $(WIDE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ddc_wide
 
 # Checks of a routed layout and their damaged twins, which an ECO's layout runs too, and the
-# twins of the placement-stage checks, which only the release's own placed layout has
-layout-checks: scan-shift reset-x vt-mix power-ratio power-ratio-fast scan-shift-bad reset-x-bad views-check-bad \
+# twins of the placement-stage checks, which only the release's own placed layout has. A
+# derivative names its own list in its flow/BLOCK/block.mk.
+LAYOUT_CHECKS ?= scan-shift reset-x vt-mix power-ratio power-ratio-fast scan-shift-bad reset-x-bad views-check-bad \
         scan-chains-bad
+layout-checks: $(LAYOUT_CHECKS)
 
 placement-checks: floorplan-check-test equiv-ci-bad
 
@@ -85,5 +119,12 @@ rtl-checks: rtl-equiv rtl-equiv-bad
 
 own-checks: layout-checks placement-checks rtl-checks
 
+# The derivative's layout and placement checks with their twins, its pin table, and its ports
+# against the base design's
+own-checks-wide:
+	$(MAKE) --no-print-directory FLOW_BLOCK=ddc_wide layout-checks placement-checks pin-table-check
+	$(MAKE) --no-print-directory port-compare port-compare-bad
+
 .PHONY: all ci ci-checks model-check ci-signoff ci-signoff-fast ci-early ci-early-fast grade-design-check signoff signoff-runs layout-checks \
+        ci-signoff-wide ci-flow-wide ci-early-block ci-pin-table layouts layout-base layout-wide own-checks-wide power-ratio-wide \
         placement-checks rtl-checks own-checks

@@ -332,6 +332,7 @@ PATH_CLASS_SLACK_MAX ?= 0
 path-classes:
 	@mkdir -p $(CLOCK_REPORT_DIR)
 	@PATH_CLASS_RUN=$(PATH_CLASS_RUN) PATH_CLASS_SLACK_MAX=$(PATH_CLASS_SLACK_MAX) PATH_CLASS_MODE=func PATH_CLASS_CORNER=SS PATH_CLASS_SDC=$(PATH_CLASS_SDC) \
+	    PATH_CLASS_SRAM=$(SYNTH_SRAM) \
 	    PATH_CLASS_OUT=$(CLOCK_REPORT_DIR)/path_classes_$(PATH_CLASS_NAME) \
 	    $(PNR_RUN) $(FLOW_LIB)/path_classes.tcl > $(FLOW_BUILD)/logs/path_classes.log 2>&1 \
 	    || { tail -n 20 $(FLOW_BUILD)/logs/path_classes.log; exit 1; }

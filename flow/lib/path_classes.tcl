@@ -8,6 +8,7 @@ set mode $::env(PATH_CLASS_MODE)
 set corner $::env(PATH_CLASS_CORNER)
 set sdc $::env(PATH_CLASS_SDC)
 set out $::env(PATH_CLASS_OUT)
+set sram_master $::env(PATH_CLASS_SRAM)
 # Endpoints below this slack (ps) are counted; 0 counts the failing ones
 set slack_limit [expr {[info exists ::env(PATH_CLASS_SLACK_MAX)] ? $::env(PATH_CLASS_SLACK_MAX) : 0}]
 
@@ -45,8 +46,8 @@ set classes {
     crossing        {$end_clock ne $start_clock}
     port_in         {$start_master eq ""}
     port_out        {$master eq ""}
-    sram_in         {$master eq "fakeram_256x64"}
-    sram_out        {$start_master eq "fakeram_256x64"}
+    sram_in         {$master eq $::sram_master}
+    sram_out        {$start_master eq $::sram_master}
     gate_enable     {[string match ICG* $master]}
     link_fanout     {[regexp {u_link_in\.|u_fanout\.} $start] && [regexp {u_mixer\.|u_fanout\.} $end]}
     nco             {[regexp {u_nco\.} $end]}
@@ -263,7 +264,7 @@ foreach {class test} $classes {
 }
 
 # Named classes that no counted path reached, with their worst slack
-set srams [get_cells -quiet -filter "ref_name == fakeram_256x64" *]
+set srams [get_cells -quiet -filter "ref_name == $sram_master" *]
 set sram_inputs [get_pins -quiet -of_objects $srams -filter "direction == input"]
 set data_inputs {}
 foreach port [all_inputs] {

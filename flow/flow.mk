@@ -210,11 +210,11 @@ views-check:
 # The check must fail on each damaged copy of the views that tests/cases/damaged_views.py makes:
 # a pin moved, an arc shifted by 30 ps, the LEF's symmetry dropped or widened, a reset arc
 # shifted or turned into a recovery arc, and a pin capacitance doubled.
-VIEW_CASES_DIR = $(BUILD)/tests/views
+VIEW_CASES_DIR = $(FLOW_TESTS)/views
 
 # $(call views_check_expect_failure,CASE,PATTERN) passes only if the check fails on CASE with PATTERN
 views_check_expect_failure = rm -rf $(VIEW_CASES_DIR)/$(1); \
-	$(PYTHON_EXE) tests/cases/damaged_views.py --case $(1) --views $(VIEWS_DIR) --out $(VIEW_CASES_DIR)/$(1)/views || exit 1; \
+	$(PYTHON_EXE) tests/cases/damaged_views.py --case $(1) --block $(FLOW_BLOCK) --views $(VIEWS_DIR) --out $(VIEW_CASES_DIR)/$(1)/views || exit 1; \
 	if $(MAKE) --no-print-directory views-check VIEW_CHECK_VIEWS=$(VIEW_CASES_DIR)/$(1)/views \
 	        VIEW_CHECK_DIR=$(VIEW_CASES_DIR)/$(1)/check VIEW_CHECK_RST=$(VIEW_CASES_DIR)/$(1)/views_check.rst \
 	        > $(VIEW_CASES_DIR)/$(1)/check.log 2>&1; then \

@@ -10,19 +10,19 @@ SCAN_CHAINS ?= $(FLOW_BUILD_DIR)/scan_chains.rpt
 SPARES ?= $(basename $(FINAL_NETLIST))_spares.txt
 CHECK_PYTHON ?= python3
 
-SCAN_VIEW_DEF = $(VIEWS_DIR)/ddc_scan.def
-SCAN_VIEW_TABLE = $(VIEWS_DIR)/ddc_scan_chains.txt
+SCAN_VIEW_DEF = $(VIEWS_DIR)/$(FLOW_BLOCK)_scan.def
+SCAN_VIEW_TABLE = $(VIEWS_DIR)/$(FLOW_BLOCK)_scan_chains.txt
 SCAN_TRACE = flow/lib/scan_chains.py
-SCAN_TRACE_DIR ?= build/dft/scan_chains
+SCAN_TRACE_DIR ?= $(BUILD)/dft/scan_chains
 SCAN_BREAK_CASE ?= tests/cases/scan_chain_break.txt
 SCAN_UNSTITCH_CASE ?= tests/cases/scan_chain_unstitched.txt
 SCAN_LEFS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
-	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef $(SYNTH_SRAM).lef)
 
 # $(call scan_trace,NETLIST,DEF,TABLE) traces the chains of NETLIST against the stitch report. The
 # free spare flops of the layout's spare table are on no chain, and only they may be.
 scan_trace = $(CHECK_PYTHON) $(SCAN_TRACE) trace --netlist $(1) --lef $(SCAN_LEFS) --layout $(FINAL_DEF) \
-	--chains $(SCAN_CHAINS) $(if $(SPARES),--spares $(SPARES)) --def $(2) --table $(3)
+	--chains $(SCAN_CHAINS) $(if $(SPARES),--spares $(SPARES)) --sram $(SYNTH_SRAM) --def $(2) --table $(3)
 
 $(SCAN_VIEW_DEF) $(SCAN_VIEW_TABLE) &: $(FINAL_NETLIST) $(FINAL_DEF) $(SCAN_CHAINS) $(SCAN_TRACE) signoff/gatesim.py
 	$(call scan_trace,$(FINAL_NETLIST),$(SCAN_VIEW_DEF),$(SCAN_VIEW_TABLE))

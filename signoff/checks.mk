@@ -8,7 +8,7 @@ FINAL_SPEF ?= $(FLOW_BUILD_DIR)/7_eco.spef
 SCAN_CHAINS ?= $(FLOW_BUILD_DIR)/scan_chains.rpt
 SPARES ?= $(basename $(FINAL_NETLIST))_spares.txt
 
-DFT_DIR ?= build/dft
+DFT_DIR ?= $(BUILD)/dft
 DFT_TIMEOUT ?= 1800
 POWER_TIMEOUT ?= 7200
 POWER_SDC ?= constraints/ddc_func.sdc

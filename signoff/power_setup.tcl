@@ -1,6 +1,7 @@
 # Final layout, typical libraries and one simulated run's activity, for the power reports
 
-source [file join [file dirname [info script]] .. flow ddc setup.tcl]
+# The design's own settings, so that the derivative reads its own SRAM views
+source $::env(FLOW_BLOCK_DIR)/setup.tcl
 
 proc load_power_run {caller output} {
     global vt_tags lib_dir sram_lib tech_lef cell_lefs macro_lefs clock_tree_built

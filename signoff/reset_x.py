@@ -140,15 +140,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("step", choices=["prepare", "check"])
     parser.add_argument("--netlist", help="netlist to simulate")
-    parser.add_argument("--sram", required=True, help="the design's SRAM macro, whose model tb/cells holds")
+    parser.add_argument("--sram", help="the design's SRAM macro, whose model tb/cells holds (prepare)")
     parser.add_argument("--out", required=True, help="folder for the generated files")
     parser.add_argument("--case", help="test case that damages a copy of the netlist")
     parser.add_argument("--log", help="simulation log")
     parser.add_argument("--period-ns", type=float, help="clk_dsp period in ns")
     args = parser.parse_args()
     if args.step == "prepare":
-        if not args.netlist:
-            fail("prepare needs --netlist")
+        if not args.netlist or not args.sram:
+            fail("prepare needs --netlist and --sram")
         prepare(args)
     else:
         if not args.log:

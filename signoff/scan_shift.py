@@ -246,7 +246,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("step", choices=["prepare", "check"])
     parser.add_argument("--netlist", help="netlist to simulate")
-    parser.add_argument("--sram", required=True, help="the design's SRAM macro, whose model tb/cells holds")
+    parser.add_argument("--sram", help="the design's SRAM macro, whose model tb/cells holds (prepare)")
     parser.add_argument("--out", required=True, help="folder for the generated files")
     parser.add_argument("--chains", help="chain report of the stitch, checked when given")
     parser.add_argument("--spread", type=int, default=1,
@@ -258,8 +258,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     if args.step == "prepare":
-        if not args.netlist:
-            fail("prepare needs --netlist")
+        if not args.netlist or not args.sram:
+            fail("prepare needs --netlist and --sram")
         prepare(args)
     else:
         if not args.log:

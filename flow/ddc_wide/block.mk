@@ -23,6 +23,17 @@ BLOCK_FLOORPLAN += $(FLOW_BLOCK_DIR)/pin_table.tcl $(FLOW_BLOCK_DIR)/pins.tsv
 BLOCK_CLOCK += flow/ddc/clock.tcl
 BLOCK_ECO += flow/ddc/eco.tcl
 
+# Own checks
+# In folders of their own, on the derivative's SRAM model, at its one clock
+DFT_DIR = $(BUILD)/dft/$(FLOW_BLOCK)
+SCAN_TRACE_DIR = $(BUILD)/dft/$(FLOW_BLOCK)/scan_chains
+CHECK_SRAM = $(SYNTH_SRAM)
+POWER_PERIOD_NS = $(call grade_period_ns,$(DESIGN_FILE))
+RESET_X_PERIOD_NS = $(call grade_period_ns,$(DESIGN_FILE))
+# One grade, so one power run; the LEF comparison holds the views to the base design's
+LAYOUT_CHECKS = scan-shift reset-x vt-mix power-ratio scan-shift-bad reset-x-bad views-check-bad scan-chains-bad \
+    lef-compare lef-compare-bad
+
 # Views
 # One grade, 1.0625 GHz, timed from the base design's views constraints. The views take the
 # derivative's name, which the scripts give the LEF, Liberty, netlist and mode files, and the
@@ -34,9 +45,6 @@ VIEWS_STAMP = $(VIEWS_DIR)/$(FLOW_BLOCK)_views.md5
 VIEWS_CHECK_REPORT = $(VIEWS_DIR)/$(FLOW_BLOCK)_views_check
 VIEW_COPY = $(PYTHON_EXE) $(FLOW_BLOCK_DIR)/rename_view.py --top $(DESIGN_TOP) --name $(FLOW_BLOCK)
 VIEW_INPUTS = $(FLOW_BLOCK_DIR)/rename_view.py
-# The scan chain views are written under the base design's name, so they are left out here, not
-# to overwrite the base design's in a shared views folder.
-VIEW_EXTRAS =
 
 # Checks
 FLOW_TESTS = $(BUILD)/tests/$(FLOW_BLOCK)
@@ -56,3 +64,31 @@ pin-table-check:
 	$(PYTHON_EXE) $(FLOW_LIB)/pin_table.py $(PIN_TABLE_CHECK_DEF) --check $(PIN_TABLE)
 
 .PHONY: pin-table pin-table-check
+
+# LEF comparison
+# The derivative takes the base design's place on a chip, so its abstract must have the same
+# outline, pins and supply pins. Only the macro's name and its OBS may differ. Both read the views
+# as they stand and rebuild nothing.
+LEF_COMPARE_BASE = $(VIEWS_DIR)/$(DESIGN_TOP).lef
+LEF_COMPARE_VIEW = $(VIEWS_DIR)/$(FLOW_BLOCK).lef
+LEF_COMPARE_BAD_DIR = $(DFT_DIR)/lef_compare_bad
+
+lef-compare:
+	$(PYTHON_EXE) $(FLOW_LIB)/compare_lef.py $(LEF_COMPARE_BASE) $(LEF_COMPARE_VIEW) --report $(DFT_DIR)/lef_compare.txt
+
+# The same on a copy of the derivative's LEF with frame_strobe moved by one track, which must fail
+# on that pin alone
+lef-compare-bad:
+	@rm -rf $(LEF_COMPARE_BAD_DIR)
+	$(PYTHON_EXE) tests/cases/lef_moved_pin.py --lef $(LEF_COMPARE_VIEW) --out $(LEF_COMPARE_BAD_DIR)/$(FLOW_BLOCK).lef
+	@if $(PYTHON_EXE) $(FLOW_LIB)/compare_lef.py $(LEF_COMPARE_BASE) $(LEF_COMPARE_BAD_DIR)/$(FLOW_BLOCK).lef \
+	        --report $(LEF_COMPARE_BAD_DIR)/lef_compare.txt > $(LEF_COMPARE_BAD_DIR)/compare.log 2>&1; then \
+	    cat $(LEF_COMPARE_BAD_DIR)/compare.log; echo "the LEF comparison passed a moved pin"; exit 1; \
+	fi
+	@cat $(LEF_COMPARE_BAD_DIR)/compare.log
+	@grep -q '^lef_compare: difference: pin frame_strobe: shapes differ' $(LEF_COMPARE_BAD_DIR)/compare.log \
+	    && grep -q '^lef_compare: result: FAIL, 1 difference$$' $(LEF_COMPARE_BAD_DIR)/compare.log \
+	    || { echo "the LEF comparison failed, but not on frame_strobe alone"; exit 1; }
+	@echo "the LEF comparison failed on the moved frame_strobe, as it must"
+
+.PHONY: lef-compare lef-compare-bad

@@ -544,11 +544,11 @@ def compare_layout(chains, components, pins, faults):
                               f" and {placed[1]} in the layout")
 
 
-def cross_check(netlist_path, chains, spares):
+def cross_check(netlist_path, chains, spares, sram):
     """The scan shift check's own model of the chains: same order, same clocks."""
     model = gatesim.Netlist(netlist_path)
     _files, outputs, _ports = gatesim.cell_models()
-    graph = gatesim.Graph(model, outputs, {"fakeram_256x64": {"rd_out"}})
+    graph = gatesim.Graph(model, outputs, {sram: {"rd_out"}})
     clocks = {}
     for root, flops in graph.scan_flops_by_clock(spares).items():
         for inst in flops:
@@ -634,7 +634,7 @@ def command_trace(args):
     compare_report(chains, report, args.chains, faults)
     compare_layout(chains, components, pins, faults)
     if not faults:
-        faults += cross_check(args.netlist, chains, spares)
+        faults += cross_check(args.netlist, chains, spares, args.sram)
         if not faults:
             print("scan_chains: the scan shift check's chain model has the same flops, order and clocks")
 
@@ -924,6 +924,7 @@ def main():
     step.add_argument("--layout", required=True, help="DEF of the same layout, for component names")
     step.add_argument("--chains", required=True, help="chain report of the stitch")
     step.add_argument("--spares", help="spare table of the layout; its free spare flops are on no chain")
+    step.add_argument("--sram", required=True, help="the design's SRAM macro")
     step.add_argument("--def", dest="def_out", required=True)
     step.add_argument("--table", required=True)
 

@@ -2,6 +2,7 @@
 """Damaged copy of the hand-off views, on which the views check must fail."""
 
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
@@ -84,14 +85,15 @@ def double_capacitance(text, pin):
     return text[:start] + head + text[head_end:]
 
 
+# Each case damages one view, named by the part after the block's name
 CASES = {
-    "pin": ("ddc.lef", move_pin),
-    "arc": ("ddc_ss.lib", lambda text: shift_arc(text, "link_data[5]", "clk_dsp")),
-    "symmetry": ("ddc.lef", lambda text: set_symmetry(text, "")),
-    "mirror": ("ddc.lef", lambda text: set_symmetry(text, "X Y")),
-    "reset": ("ddc_ss.lib", lambda text: shift_arc(text, "dsp_rst_n", "clk_dsp")),
-    "recovery": ("ddc_ss.lib", lambda text: make_recovery(text, "presetn", "pclk")),
-    "capacitance": ("ddc_ff.lib", lambda text: double_capacitance(text, "dsp_rst_n")),
+    "pin": (".lef", move_pin),
+    "arc": ("_ss.lib", lambda text: shift_arc(text, "link_data[5]", "clk_dsp")),
+    "symmetry": (".lef", lambda text: set_symmetry(text, "")),
+    "mirror": (".lef", lambda text: set_symmetry(text, "X Y")),
+    "reset": ("_ss.lib", lambda text: shift_arc(text, "dsp_rst_n", "clk_dsp")),
+    "recovery": ("_ss.lib", lambda text: make_recovery(text, "presetn", "pclk")),
+    "capacitance": ("_ff.lib", lambda text: double_capacitance(text, "dsp_rst_n")),
 }
 
 
@@ -100,12 +102,17 @@ def main():
     parser.add_argument("--case", choices=sorted(CASES), required=True)
     parser.add_argument("--views", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--block", default=os.environ.get("FLOW_BLOCK") or "ddc",
+                        help="name of the views, by default the flow's FLOW_BLOCK")
     args = parser.parse_args()
 
     views = Path(args.views).resolve()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    damaged, damage = CASES[args.case]
+    suffix, damage = CASES[args.case]
+    damaged = args.block + suffix
+    if not (views / damaged).is_file():
+        raise SystemExit(f"damaged_views: no {damaged} in {views}")
     for view in views.iterdir():
         target = out / view.name
         if view.name == damaged or not view.is_file():

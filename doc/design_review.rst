@@ -583,3 +583,91 @@ corrected.
      - minor
      - Sign-off's ``clock_slew_ps`` is reported, and no own check is written.
      - Sign-off's clocks check in both configurations.
+
+Release 1.6
+===========
+
+Release 1.6 adds ``ddc_wide``, the derivative with one ``fakeram_256x128`` per carrier in
+place of two ``fakeram_256x64``, with the base design's outline, pins and port behavior,
+signed off with its own locked limits beside the base design. Its plan was given, with the
+requirements, the new limits and the released project, to one reviewer who had no part in it.
+The reviewer worked the cases by reading and with a small cycle model of the base design's read
+side. The findings were checked against the project's files and the plan was corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Two beats per read do not fit the four-entry FIFO. One carrier,
+       TREADY high, a nine-pair slot released at r: the base design reads a
+       pair every cycle and TVALID is high from r + 3 to r + 11. Reading
+       128-bit words with room counted in beats reads at r and r + 1, finds
+       no room for two beats until r + 4, and TVALID falls in r + 7.
+     - serious
+     - The base design's read schedule, room rule and FIFO stay. A read of a
+       word's first pair reads the SRAM, its second pair goes into a 64-bit
+       register, and the read of that pair takes it from there.
+     - The port comparison (``make port-compare``), whose directed set has
+       nine-pair slots with TREADY high; the locked bench on the derivative.
+   * - A drain counted in words moves releases and LATE. A four-pair slot
+       released at r, TREADY high, the next release point at r + 2: the base
+       design reads at r to r + 3, so ``read_drained`` is false at r + 2, LATE
+       is set and the release falls at r + 3. A read side that counts words
+       has read both words by r + 2 and releases there.
+     - serious
+     - The base design's read counter in pairs and ``read_drained`` time the
+       releases and LATE.
+     - The port comparison's case of a release point two cycles after a
+       four-pair slot's release; the derivative's planted faults.
+   * - The port's worst case was understated. A slot with an odd number of
+       pairs whose last read falls in the decision cycle r - 1 is followed by
+       the next slot's first read at r, two SRAM reads in a row, so a write
+       wanted at r - 1 waits until r + 1.
+     - minor
+     - The worst case is two reads in a row and a two-cycle wait, inside the
+       16 cycles between pairs; a read of a word whose write still waits
+       takes the write's data.
+     - The port comparison's odd-slot cases, which reach the waiting write and
+       the read of its word; the planted fault that drops that read's bypass.
+   * - CI left the derivative's new RTL out of mutants and coverage, and "near
+       20 minutes" was not derived with a second synthesis, placement and
+       mutant run.
+     - medium
+     - CI runs the derivative's coverage and mutants too, the two designs'
+       runs side by side, and the CI time is measured.
+     - CI and the README's CI time.
+   * - The fix of the router's output port reading conflicts with the base
+       design's byte-identical DEF: the flow's timing setup feeds every stage
+       of the base design, and the repair works from the router's slack.
+     - medium
+     - The cause is found and recorded first; a fix in the flow's timing setup
+       applies in the derivative's build only, and the base design keeps its
+       released settings and DEF until its next layout.
+     - The base DEF of the release run against run 040; the run record.
+   * - The power goal had lost its basis: 27.56 mW is the standard-cell
+       figure of ``make power-ratio``, while sign-off's ``power_mw`` for the
+       same layout is 41.57 mW.
+     - minor
+     - The goal reads as full-load standard-cell power measured as in
+       release 1.5.
+     - ``make power-ratio`` on the derivative.
+   * - The pins would move. The base design places its pins with the pin
+       placer by the netlist's connectivity, so the derivative's netlist gives
+       other places and the LEF comparison fails.
+     - medium
+     - The derivative's pins are placed from a table of the base design's pins,
+       written from its released layout by a committed script that the table
+       names.
+     - The LEF comparison and its twin with a moved pin.
+   * - The last-pair read may be unreachable by the locked bench, and an extra
+       bench does not count at a release, so a planted fault for it could not
+       be caught by the bench check.
+     - medium
+     - That fault names the port comparison's directed set as its own test
+       (``command``).
+     - The derivative's planted faults. The locked bench's 12 runs never read
+       a waiting write's word; the directed set does it four times.

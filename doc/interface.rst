@@ -5,7 +5,10 @@ Riverview DDC: ports and registers
 This is what integration and verification see of the block. The arithmetic
 and the release rules behind it are in the plan (Riverview DDC: the plan).
 Every port is synchronous to the clock named in its row, sampled or launched
-on the rising edge.
+on the rising edge. The wide-memory derivative ``ddc_wide`` has the same ports,
+registers and ID, and every port behaves as in the base design in every cycle.
+Its one SRAM per carrier adds the two collisions at the end of the Collisions
+table, which no port can see.
 
 Ports
 =====
@@ -216,6 +219,12 @@ other. They can meet the hardware in these places, with these outcomes:
                                        performed normally. It never acts twice.
  presetn during a bridged access       The pclk side abandons it. The clk_dsp side
                                        may still perform it once.
+ ddc_wide: a pair's write and a read   The read uses the carrier's one SRAM port
+ of the released slot in one cycle     and the write waits, at most two cycles
+                                       (see the plan, The shared port). Nothing
+                                       differs at the ports.
+ ddc_wide: a read of the word that a   The read takes the waiting write's data.
+ waiting write holds
 ===================================== =============================================
 
 Resets

@@ -580,6 +580,112 @@ and M2 rails, M5 and M6 straps, sparse M7 straps, and M8 and M9 straps, the
 M9 straps being the block's supply pins. Static IR drop is at most 2% of the
 supply on each rail, with 1.5 mW for each SRAM.
 
+Wide-memory derivative
+======================
+
+``ddc_wide`` is the same block for a chip whose memory list has the kit's
+``fakeram_256x128`` (16.72 x 84.0 um, pins on M4 along one long edge) and not
+the 256x64. It departs from the base design in its memories alone: one
+256x128 SRAM per carrier in place of two 256x64. The outline, pins, supply
+straps, constraints, ports, registers and ID (0x0DDC0304) are the base
+design's, and every port behaves as in the base design in every cycle, so a
+chip and its software cannot tell the two apart. It is built and signed off
+at 1.0625 GHz only. Its RTL top is still ``ddc``, with the SRAM wrapper and
+the slot buffer in ``rtl/wide/`` in place of the base design's, and its
+hand-off views are named ``ddc_wide``.
+
+Bank organization
+-----------------
+
+Words 0 to 127 of the macro are bank 0 and words 128 to 255 bank 1. A word
+holds two pairs, the earlier pair in bits 63:0, so pair n of a bank is in
+word n / 2 and a bank still holds 256 pairs (512 samples). The carrier holds
+1,024 samples, as before.
+
+Pairing, the write counter and its write cycle, the read counter counted in
+pairs, one read request per pair with the FIFO's room rule, the four 64-bit
+FIFO entries, ``read_drained``, the release decision and LATE are exactly the
+base design's. Only the mapping of the two banks onto the one port is new:
+
+- A read of a word's first pair (even pair number) reads the SRAM, and the
+  word's second pair goes into a 64-bit register. The read of the second
+  pair, one or more cycles later, takes it from there with no SRAM access.
+  The FIFO entry is loaded in the same cycle as in the base design.
+- A pair is written in its word in the base design's write cycle, the cycle
+  after its second sample. The macro has no write mask, so a word's first
+  pair is written in both halves and kept in a register, and the second
+  pair's write carries it in bits 63:0. The slot's content in the SRAM at a
+  release point is therefore the base design's.
+
+Reading two pairs per access and counting the FIFO's room in beats, or the
+drain in words, would be simpler but changes the ports. One carrier, TREADY
+high, a nine-pair slot released at r: the base design reads a pair every
+cycle and TVALID is high from r + 3 to r + 11, while two beats per read read
+in r and r + 1, find no room for two more beats until r + 4, and let TVALID
+fall in r + 7. A
+four-pair slot released at r with the next release point at r + 2: the base
+design is still reading at r + 2, so LATE is set and the release falls at
+r + 3, while a drain counted in words would release at r + 2. Both would
+change TVALID, TLAST, LATE and the slots' contents.
+
+The shared port
+---------------
+
+A read and a write can want the port in the same cycle. The read goes first,
+since the slot's first beat must stay at r + 3, and the write waits. Reads of
+one slot use the port at most every other cycle, so the worst case is at a
+release: a slot with an odd number of pairs whose last read falls in the
+decision cycle r - 1 (a first pair, so an SRAM read), then the next slot's
+first read in r. A pair completed in r - 2 is due in r - 1 and is written in
+r + 1, two cycles late. A carrier's pairs come at most once in 16 cycles (at
+decimation by 8), so a write never waits for another.
+
+A read of the word that a waiting write holds takes the write's data in
+place of the SRAM's. This happens when the waiting pair belongs to the slot
+just released and is its first word: a slot of one or two pairs whose last
+pair was completed in r - 2. Each SRAM keeps its own clock gate, opened only
+in the cycles that read or write it.
+
+Floorplan of the derivative
+---------------------------
+
+The die, core, rows, pins and supply grid are the base design's. The pins are
+not placed by the pin placer, which follows the netlist's connectivity and
+would move them, but copied from a table of the base design's pins
+(``flow/ddc_wide/pins.tsv``), written from its final layout by
+``flow/lib/pin_table.py``. The derivative's scan netlist has 9,082 um2 of
+standard cells against 8,884 um2 for the base design's, so its starting
+utilization is 55.4% against 54.7% (54% at RTL freeze).
+
+The four macros stand in the base design's two column places, 14 um apart
+with the 6 um east band beyond, face to face: the west column mirrored so its
+pins face east, the east column in R0 with its pins facing west. Each column
+holds two 84 um macros, one against the core's north edge and one against its
+south edge with a 1 um halo, which leaves a 35.9 um gap between them.
+
+======== ======== ============= ============ ================================
+ Carrier  Column   Orientation   Lower left   Centre against stripe centre
+======== ======== ============= ============ ================================
+ 0        west     MY            77.456,      -17.3 um, level with 50.4 of
+                                 123.120      its 51.5 um stripe
+ 1        east     R0            108.176,     +34.2 um, level with 33.6 um
+                                 123.120
+ 2        east     R0            108.176,     -34.2 um, level with 33.6 um
+                                 3.264
+ 3        west     MY            77.456,      +17.4 um, level with 50.4 um
+                                 3.264
+======== ======== ============= ============ ================================
+
+An 84 um macro can be level with a whole stripe only at the north and south
+edges, so carriers 0 and 3 take those places in the west column, nearest
+their stripes' logic. Carriers 1 and 2 take the east column's places on the
+same rows, as near to their stripes as the macro allows. Their write data
+crosses the channel, and their read data, like every carrier's, goes into
+the channel, where the read pipelines, the output FIFOs and the slot arbiter
+sit with the gap between the macros. Each macro's M4 supply pins are reached
+by the M5 straps that cross it, as in the base design, and the IR drop is
+judged at 3.0 mW per macro, the power of two 256x64 macros.
+
 Verification
 ============
 

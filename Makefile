@@ -85,18 +85,23 @@ $(error RELEASE=1 compares with the committed record, so it cannot be given with
 endif
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
-# The two designs' layouts are built side by side. The own checks run beside the sign-off
-# command, since they are mostly single-threaded simulations.
+# The two designs' layouts are built side by side. The views of each follow its ECO in a make
+# of their own: under -j a views make that starts beside the ECO takes the final stage's layout
+# and runs the stages that the ECO is running. The own checks run beside the sign-off command,
+# since they are mostly single-threaded simulations.
 signoff: layouts
 	$(MAKE) -j6 signoff-runs own-checks own-checks-wide
 
 layouts:
 	$(MAKE) -j2 layout-base layout-wide
 
-layout-base: eco views
+layout-base:
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory views
 
 layout-wide:
-	$(MAKE) --no-print-directory FLOW_BLOCK=ddc_wide eco views
+	$(MAKE) --no-print-directory FLOW_BLOCK=ddc_wide eco
+	$(MAKE) --no-print-directory FLOW_BLOCK=ddc_wide views
 
 # Both grades sign off the base design's one layout, then the derivative signs off its own, one
 # run after the other.

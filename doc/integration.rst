@@ -9,7 +9,64 @@ registers (Riverview DDC: ports and registers) and the plan (Riverview DDC: the 
 Every figure here names the run that gave it. The runs are listed in ``runs/runs.csv``
 with their commits. The release runs are run 010 (release 1.0), run 012 (release 1.1),
 run 026 (release 1.2), run 029 (release 1.3), run 034 (release 1.4) and run 040 (release
-1.5).
+1.5). The derivative ``ddc_wide`` of release 1.6 has views of its own (What changed in
+release 1.6).
+
+What changed in release 1.6
+===========================
+
+Release 1.6 adds a derivative, ``ddc_wide``, for a chip whose memory list has the kit's
+``fakeram_256x128`` and not the 256x64. It holds each carrier's buffer in one 256x128 SRAM in
+place of two 256x64 and drops into the base design's place on the chip. The base design and
+its views are release 1.5's, unchanged.
+
+- Outline, pins (name, direction, layer, shape and place), supply straps and pins, orientations
+  and scan ports are the base design's. ``make FLOW_BLOCK=ddc_wide lef-compare`` compares the
+  two LEFs: the same size, class, symmetry and origin, and the same 212 pin shapes, supply pins
+  included. Only the macro's name and its obstructions differ.
+- Every port behaves as in the base design in every cycle, register map and ID (0x0DDC0304)
+  included, so neither the chip nor its software can tell the two apart. The check is
+  simulation (``make port-compare``): the testbench's 12 runs and a directed set of the
+  derivative's hazards, on both designs, with every output compared in every cycle.
+- It is offered at 1.0625 GHz (941 ps) only. Its views are named ``ddc_wide``, so a chip can
+  never mix them with the base design's:
+
+  ============================= ================================================
+   File                          Use
+  ============================= ================================================
+   ``ddc_wide.gds``              layout; the four SRAMs are empty
+                                 ``fakeram_256x128`` cells
+   ``ddc_wide.lef``              abstract, the base design's pins and outline
+   ``ddc_wide_ss.lib``,          timing models at SS and FF, 1.0625 GHz
+   ``ddc_wide_ff.lib``
+   ``ddc_wide.v``, ``.spef``     scan-inserted netlist (module ``ddc_wide``) and
+                                 parasitics
+   ``ddc_wide_func.sdc``,        functional and scan shift constraints
+   ``ddc_wide_shift.sdc``
+   ``ddc_wide_scan.def``,        scan chains (table below)
+   ``ddc_wide_scan_chains.txt``
+   ``ddc_wide_spares.txt``       990 free spare cells
+   ``ddc_wide_views_check.rst``  the views read back against the routed layout
+  ============================= ================================================
+
+- The chip's IR drop budget takes 3.0 mW per ``fakeram_256x128``, the data of two 256x64
+  macros at 1.5 mW each, so the block's SRAM total stays 12 mW.
+- The derivative's figures are in the README's target table (run 044).
+
+The scan chains of ``ddc_wide`` (run 042's layout):
+
+======= ========= ======== =================== ===========
+ Chain   Clock     Length   scan_out polarity   Inverters
+======= ========= ======== =================== ===========
+ 0       clk_dsp   1709     inverted            20
+ 1       clk_dsp   1709     inverted            24
+ 2       clk_dsp   1710     same                42
+ 3       clk_dsp   1710     same                14
+ 4       clk_dsp   1710     same                12
+ 5       clk_dsp   1710     same                24
+ 6       clk_dsp   1710     same                34
+ 7       pclk      88       same                0
+======= ========= ======== =================== ===========
 
 What changed in release 1.5
 ===========================

@@ -29,3 +29,18 @@ ddc_fast,setup_slack_ns,0.015456
 ddc_fast,synth_cells,53640
 ddc_fast,timed_endpoints,47754
 ddc_fast,wire_length_um,260855
+ddc_wide,bench_output_msps,491.59
+ddc_wide,bench_throttled_output_msps,265.67
+ddc_wide,cell_area_um2,9506.52
+ddc_wide,core_area_um2,26520.9
+ddc_wide,die_area_um2,27985.7
+ddc_wide,excepted_endpoints,1652
+ddc_wide,exceptions,8
+ddc_wide,hold_slack_ns,0.005987
+ddc_wide,max_delays_ns,10.941
+ddc_wide,period_ns,0.941
+ddc_wide,power_mw,40.0308
+ddc_wide,setup_slack_ns,0.028819
+ddc_wide,synth_cells,54496
+ddc_wide,timed_endpoints,49778
+ddc_wide,wire_length_um,293114

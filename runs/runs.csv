@@ -39,3 +39,7 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 038,2026-12-27,uncommitted (87d233b with recovery_setup_margin 12),7_eco,7.5,0.0,5.1,0,0,9367.4,58857,power recovery margin 12 ps in place of 27 ps on run 037's settings; sign-off (--only slack) setup +13.0 ps at 813.8 ps and hold +4.5 ps at FF; full load 27.41 mW at 1.0625 GHz (0.15 mW below run 037); not kept
 039,2026-12-27,72aaf64,7_eco,15.5,0.0,5.2,0,0,9375.8,58857,make signoff RECORD=1 on run 037's build; figures are sign-off's at 813.8 ps (setup +82.9 ps at 941 ps); SIGNOFF PASS on signoff/ddc.toml (29 passed; faults 18 of 18) and signoff/ddc_fast.toml (28 passed) and runs/signoff.csv written for both; own checks and twins as they must be; full load 27.556 mW at 1.0625 GHz and 31.743 mW at 1.2288 GHz with idle 6.82% and 6.79% and partial 19.03% and 19.02%; SLVT 13.85%; IR 0.34%/0.29% (0.39%/0.34% at 1.74 mW per SRAM); 118 minutes
 040,2026-12-27,bf4227f,7_eco,15.5,0.0,5.2,0,0,9375.8,58857,release 1.5: fresh clone with an empty build folder; make eco views at b9fa742 during run 039 then make signoff RELEASE=1 at bf4227f (record and documents only added) with every layout stage up to date; final DEF byte-identical to runs 037 and 039; SIGNOFF PASS with --release on signoff/ddc.toml (30 passed; faults 18 of 18; record 17 of 17) and signoff/ddc_fast.toml (29 passed; record 17 of 17); own checks and twins as they must be; make exit 0 after 107 minutes
+041,2026-12-27,ef390a3 (flow as committed there),7_eco,21.4,0.0,7.3,0,0,9512.0,58921,ddc_wide first layout at 941 ps with the base design's repair margins (10 ps repair; 27 ps recovery); flow +18.8 ps; sign-off (--only timing) setup +21.4 ps at SS and hold +7.3 ps at FF; data path classes at +21 to +26 ps; full load 26.782 mW with idle 6.36% and partial 18.81%; SLVT 8.28%; every own check and twin as they must be; under the +25 ps goal
+042,2026-12-27,8990e07,7_eco,28.8,0.0,6.0,0,0,9506.5,58949,ddc_wide with repair at 30 ps and recovery stopped at 30 ps; flow +25.0 ps (downsizing to +30.0 ps then the reroute of its nets -4.5 ps); sign-off setup +28.8 ps at SS and hold +6.0 ps at FF; full load 26.840 mW with idle 6.38% and partial 18.80%; SLVT 9.01%; kept
+043,2026-12-27,uncommitted (8990e07 with recovery_setup_margin 35),7_eco,34.7,0.0,6.2,0,0,9509.1,58950,ddc_wide trial with downsizing stopped at 35 ps; flow +31.0 ps; sign-off (--only slack) setup +34.7 ps and hold +6.2 ps; power not measured; not kept since run 042 meets the goal
+044,2026-12-27,6bc661e,7_eco,28.8,0.0,6.0,0,0,9506.5,58949,signoff run signoff/ddc_wide.toml --record on run 042's build: SIGNOFF PASS (29 passed; faults 9 of 9); runs/signoff.csv takes the derivative's figures; own checks of the derivative and their twins as they must be (28 minutes); IR 0.45%/0.38% at 3.0 mW per SRAM (estimate)

@@ -639,7 +639,8 @@ side. The findings were checked against the project's files and the plan was cor
      - medium
      - CI runs the derivative's coverage and mutants too, the two designs'
        runs side by side, and the CI time is measured.
-     - CI and the README's CI time.
+     - CI and the README's CI time: 18.7 minutes at commit c529df8, beside a
+       sign-off run.
    * - The fix of the router's output port reading conflicts with the base
        design's byte-identical DEF: the flow's timing setup feeds every stage
        of the base design, and the repair works from the router's slack.
@@ -671,3 +672,21 @@ side. The findings were checked against the project's files and the plan was cor
        (``command``).
      - The derivative's planted faults. The locked bench's 12 runs never read
        a waiting write's word; the directed set does it four times.
+
+Checked and found sound by the reviewer: both SRAM views have the same clock energy (1.345 pJ
+an edge), leakage (128.9 uW) and access time (218 ps), and a 256x128 clocked every cycle draws
+about 2.99 mW, so 3.0 mW per macro bounds it; the macro area is unchanged (4 x 1,375.94 = 8 x
+687.97 um2); two 84 um macros with halos take about 170 um of the 206.0 um core, with carriers 0
+and 3 fully level with their macros and carriers 1 and 2 within about 33 um; the SRAM outputs
+have +387.9 ps of setup for a beat multiplexer and the bypass; writes come at most once in 16
+cycles; the new limits equal the base design's apart from the SRAM power; the lock rule and the
+order of the first landing.
+
+Noted and left to the designers: the shared sign-off settings file named the base design's
+files and macro, and included files cannot override each other, so it was split
+(``signoff/ddc_base.toml``); the flow's make include shared the synthesis folder and put every
+RTL and SDC file into the base design's stamps, so each design now has its own; own checks and
+tool scripts named ``fakeram_256x64``, and the kit's memory model ORs writes, so they take the
+design's macro and the project's models in ``tb/cells``; the documents say where the
+derivative departs from the base design's memories; each release run gains a second layout
+and a third configuration.

@@ -686,6 +686,27 @@ sit with the gap between the macros. Each macro's M4 supply pins are reached
 by the M5 straps that cross it, as in the base design, and the IR drop is
 judged at 3.0 mW per macro, the power of two 256x64 macros.
 
+Verification of the derivative
+------------------------------
+
+The locked testbench runs unchanged on both file lists. The port comparison simulates its 12
+runs and a directed set of the derivative's hazards on both and compares every output in
+every cycle of both clocks. The directed set drives a write and a slot's first read in one
+cycle, slots of one and two pairs, a release at each phase of the pairing register, a
+deferred release, TREADY low through a release, a disable and a clear in mid-slot, OVERFLOW
+with a full bank, each reset alone in mid-slot, a nine-pair slot with TREADY high, a release
+point two cycles after a four-pair slot's release, and odd slots followed by a pair completed
+two cycles before the next release. It must reach the waiting write, the read of its word and
+the second-pair read in the derivative.
+
+The planted faults are divided by design. ``signoff/ddc.toml`` runs the design's 18 faults on
+the base design. ``signoff/ddc_wide.toml`` runs the six that plant a fault in the slot buffer,
+planted again in the derivative's, and one for each hazard of the shared port: a write ahead
+of a read, a second pair taken from the wrong half of the word, and a read of a waiting write's
+word that takes the SRAM's old word. The locked testbench never reaches the last, so its test
+is the port comparison's directed set. The other twelve faults change files that both designs
+share and run once, on the base design.
+
 Verification
 ============
 

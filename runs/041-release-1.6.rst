@@ -148,7 +148,9 @@ The derivative has 524 more registers than the base design, nearly all of them e
 carrier's two 64-bit pair registers (the second pair read and the first pair written) and the
 shared port's flags. Its setup sits lower because it is built against 941 ps, and its power is
 lower for the same reason, since the base design's layout carries the cells that 813.8 ps
-needs. The
+needs. The router still does not time the FF library's unconditional XOR2 and XNOR2
+group. Sign-off reads hold at FF through those cells at +20.7 ps on the derivative (``make
+FLOW_BLOCK=ddc_wide xor-hold`` on run 044's files, both modes). The
 SRAM figures (IR drop, the SRAM's share of sign-off's 40.03 mW) rest on the typical-only view
 and are estimates.
 

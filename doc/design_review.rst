@@ -648,7 +648,8 @@ side. The findings were checked against the project's files and the plan was cor
      - The cause is found and recorded first; a fix in the flow's timing setup
        applies in the derivative's build only, and the base design keeps its
        released settings and DEF until its next layout.
-     - The base DEF of the release run against run 040; the run record.
+     - The base DEF of the release run (run 045), byte-identical to run 040's; the
+       run record.
    * - The power goal had lost its basis: 27.56 mW is the standard-cell
        figure of ``make power-ratio``, while sign-off's ``power_mw`` for the
        same layout is 41.57 mW.

@@ -6,8 +6,8 @@ Release 1.6 adds ``ddc_wide``, the block with one ``fakeram_256x128`` per carrie
 two ``fakeram_256x64``, beside the base design, which stays as released in 1.5. Run 041 was
 the derivative's first layout, on the base design's repair margins, run 042 the same with
 its repair aimed at 30 ps, run 043 a trial with power recovery stopped at 35 ps that was not
-kept, and run 044 signed off run 042's layout with ``--record``. Two defects of release 1.5
-were found and fixed first.
+kept, run 044 signed off run 042's layout with ``--record``, and run 045 is the release run.
+Two defects of release 1.5 were found and fixed first.
 
 Read first: output ports in the router
 ======================================
@@ -188,3 +188,31 @@ coverage and mutant checks. The derivative's checks are a second chain of about 
 length that runs beside it, so the time grows by the contention, not by their sum. At commit
 c529df8 ``.ci/run`` passed in 18.7 minutes (1,120 s) in a fresh clone with an empty HOME,
 beside sign-off run 044 and the release clone's layouts.
+
+Release run (run 045)
+=====================
+
+In a fresh clone with an empty build folder (a copy of the lock beside it), ``make layouts``
+was begun at commit 6bc661e. Its ``layout-base`` target named ``eco views`` as prerequisites,
+which under ``-j2`` ran side by side: the views' make took the final stage's layout for the
+views, because the ECO's database did not exist yet, and ran the derivative's stages beside
+the ECO's make. The base design's final DEF of that build was already byte-identical to run
+040's. The build was stopped, each design's views now follow its ECO in a make of their own
+(commit c529df8), and ``make layouts`` finished there, with the base design's stages kept and
+the derivative's and the views rebuilt. The clone was then brought to commit 148c92a (record
+and documents only).
+
+``make signoff RELEASE=1`` (163 minutes, exit 0) found every layout stage up to date, with no
+``changed:`` line and no ``mv`` error from the own checks' parallel sub-makes, and gave::
+
+    SIGNOFF PASS ddc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ddc_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ddc_wide: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with faults 18 of 18 and 9 of 9 and the record 17 of 17 in each configuration. Both designs'
+own checks passed and their twins failed as they must, with the same figures as runs 039 and
+044 (full load 27.556, 31.743 and 26.840 mW). The final DEFs are byte-identical to run 040's
+(base design, md5 a977190a) and run 042's (derivative, md5 eda26848).
+
+What was not run: no proof of the two designs' ports beyond the 13 simulated runs, no power
+figure for run 043, and no two-corner form of the router's output port fix.

@@ -43,3 +43,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 042,2026-12-27,8990e07,7_eco,28.8,0.0,6.0,0,0,9506.5,58949,ddc_wide with repair at 30 ps and recovery stopped at 30 ps; flow +25.0 ps (downsizing to +30.0 ps then the reroute of its nets -4.5 ps); sign-off setup +28.8 ps at SS and hold +6.0 ps at FF; full load 26.840 mW with idle 6.38% and partial 18.80%; SLVT 9.01%; kept
 043,2026-12-27,uncommitted (8990e07 with recovery_setup_margin 35),7_eco,34.7,0.0,6.2,0,0,9509.1,58950,ddc_wide trial with downsizing stopped at 35 ps; flow +31.0 ps; sign-off (--only slack) setup +34.7 ps and hold +6.2 ps; power not measured; not kept since run 042 meets the goal
 044,2026-12-27,6bc661e,7_eco,28.8,0.0,6.0,0,0,9506.5,58949,signoff run signoff/ddc_wide.toml --record on run 042's build: SIGNOFF PASS (29 passed; faults 9 of 9); runs/signoff.csv takes the derivative's figures; own checks of the derivative and their twins as they must be (28 minutes); IR 0.45%/0.38% at 3.0 mW per SRAM (estimate)
+045,2026-12-27,148c92a,7_eco,28.8,0.0,6.0,0,0,9506.5,58949,release 1.6: fresh clone with an empty build folder; make layouts begun at 6bc661e and finished at c529df8 (views after each ECO); make signoff RELEASE=1 at 148c92a (record and documents only added) with every layout stage up to date; SIGNOFF PASS with --release on signoff/ddc.toml (30 passed; faults 18 of 18; record 17 of 17) and signoff/ddc_fast.toml (29 passed; record 17 of 17) and signoff/ddc_wide.toml (30 passed; faults 9 of 9; record 17 of 17); figures here are the derivative's; final DEFs byte-identical to runs 040 (base) and 042 (derivative); own checks and twins as they must be; no changed: or mv error lines; make exit 0 after 163 minutes

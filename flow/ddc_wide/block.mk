@@ -43,8 +43,8 @@ VIEW_MODES = func shift
 VIEW_DESIGN_plain = design_wide.json
 VIEWS_STAMP = $(VIEWS_DIR)/$(FLOW_BLOCK)_views.md5
 VIEWS_CHECK_REPORT = $(VIEWS_DIR)/$(FLOW_BLOCK)_views_check
-VIEW_COPY = $(PYTHON_EXE) $(FLOW_BLOCK_DIR)/rename_view.py --top $(DESIGN_TOP) --name $(FLOW_BLOCK)
-VIEW_INPUTS = $(FLOW_BLOCK_DIR)/rename_view.py
+VIEW_COPY = $(PYTHON_EXE) $(FLOW_LIB)/rename_view.py --top $(DESIGN_TOP) --name $(FLOW_BLOCK)
+VIEW_INPUTS = $(FLOW_LIB)/rename_view.py
 
 # Checks
 FLOW_TESTS = $(BUILD)/tests/$(FLOW_BLOCK)

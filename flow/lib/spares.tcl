@@ -95,12 +95,19 @@ proc insert_spare_cells {} {
     set grid {}
     for {set row 0} {$row < $rows} {incr row} {
         for {set column 0} {$column < $columns} {incr column} {
-            lappend grid [expr {$west + ($column + 0.5) * $step_x}] [expr {$south + ($row + 0.5) * $step_y}] $west $east
+            lappend grid [list [expr {$west + ($column + 0.5) * $step_x}] [expr {$south + ($row + 0.5) * $step_y}] \
+                $west $south $east $north 4]
         }
     }
     for {set row 0} {$row < $rows} {incr row} {
-        lappend grid [expr {($band_west + [$core xMax]) / 2.0}] [expr {$south + ($row + 0.5) * $step_y}] \
-            $band_west [$core xMax]
+        lappend grid [list [expr {($band_west + [$core xMax]) / 2.0}] [expr {$south + ($row + 0.5) * $step_y}] \
+            $band_west $south [$core xMax] $north 6]
+    }
+
+    # A block whose SRAMs do not stand in columns gives its own grid: a centre, the area that
+    # holds the cluster and its lanes for each point.
+    if {[info procs block_spare_grid] ne ""} {
+        set grid [block_spare_grid]
     }
 
     set site [[lindex [$block getRows] 0] getSite]
@@ -115,7 +122,8 @@ proc insert_spare_cells {} {
     set bounds {}
     set tie_nets {}
     set cluster 0
-    foreach {centre_x centre_y area_west area_east} $grid {
+    foreach point $grid {
+        lassign $point centre_x centre_y area_west area_south area_east area_north lanes
         set tag [format "%s_%02d" $spare_prefix $cluster]
         set sequence {}
         set tie_count 0
@@ -145,12 +153,11 @@ proc insert_spare_cells {} {
             }
         }
 
-        # Four rows of cells centred on the grid point, six in the narrow east band
+        # Four rows of cells centred on the grid point, six in a narrow band
         set total 0
         foreach inst $sequence {
             incr total [[$inst getMaster] getWidth]
         }
-        set lanes [expr {$area_west == $west ? 4 : 6}]
         set limit [expr {$total / double($lanes)}]
         set x0 [expr {$west + round(($centre_x - $limit / 2 - $west) / $site_width) * $site_width}]
         set y [expr {$south + round(($centre_y - $lanes / 2 * $row_height - $south) / $row_height) * $row_height}]
@@ -167,7 +174,7 @@ proc insert_spare_cells {} {
         }
         lappend spares {*}$sequence
         dict set members $cluster $sequence
-        dict set bounds $cluster [list $area_west $area_east]
+        dict set bounds $cluster [list $area_west $area_south $area_east $area_north]
         incr cluster
     }
     global_connect
@@ -195,9 +202,10 @@ proc insert_spare_cells {} {
         if {![string match SDFH* [[$inst getMaster] getName]]} {
             $inst setDoNotTouch 1
         }
-        lassign [dict get $area_of [$inst getName]] area_west area_east
-        if {[[$inst getBBox] xMin] < $area_west || [[$inst getBBox] xMax] > $area_east} {
-            error "spares: [$inst getName] was legalized into an SRAM halo or the channel"
+        lassign [dict get $area_of [$inst getName]] area_west area_south area_east area_north
+        set box [$inst getBBox]
+        if {[$box xMin] < $area_west || [$box xMax] > $area_east || [$box yMin] < $area_south || [$box yMax] > $area_north} {
+            error "spares: [$inst getName] was legalized out of its cluster's area"
         }
     }
     foreach net $tie_nets {
@@ -263,15 +271,21 @@ proc insert_spare_cells {} {
             incr placed
         }
     }
-    puts [format "spares: %d clusters, a %d x %d grid %.2f x %.2f um apart over x %.2f to %.2f um and %d in the east band" \
-        $cluster $columns $rows [expr {$step_x / $dbu}] [expr {$step_y / $dbu}] \
-        [expr {double($west) / $dbu}] [expr {double($east) / $dbu}] $rows]
+    if {[info procs block_spare_grid] ne ""} {
+        puts "spares: $cluster clusters on the block's grid"
+    } else {
+        puts [format "spares: %d clusters, a %d x %d grid %.2f x %.2f um apart over x %.2f to %.2f um and %d in the east band" \
+            $cluster $columns $rows [expr {$step_x / $dbu}] [expr {$step_y / $dbu}] \
+            [expr {double($west) / $dbu}] [expr {double($east) / $dbu}] $rows]
+    }
     puts [format "spares: %d cells (%d a cluster, %d ties), %.1f um2, %.2f%% of %d placed cells" \
         [llength $spares] [expr {[llength $spares] / $cluster}] [llength $tie_nets] $area \
         [expr {100.0 * [llength $spares] / $placed}] $placed]
     puts [format "spares: legalization moved a spare by up to %.2f um" [expr {double($moved) / $dbu}]]
     puts [format "spares: farthest point %.1f um from a cluster west of the SRAMs, %.1f um in the channel, the east band and between the SRAMs" \
         [expr {$farthest_free / $dbu}] [expr {$farthest_east / $dbu}]]
+    puts [format "spares: farthest core point outside the SRAM halos %.1f um from a cluster" \
+        [expr {max($farthest_free, $farthest_east) / $dbu}]]
 }
 
 proc write_spare_table {path stage} {

@@ -19,10 +19,13 @@ SIGNOFF_FAST_CONFIG = signoff/ddc_fast.toml
 
 # Hand-off of both designs: layout views and the power reports of idle, one-carrier and full load
 all: layouts
-	$(MAKE) -j3 power-ratio power-ratio-fast power-ratio-wide
+	$(MAKE) -j4 power-ratio power-ratio-fast power-ratio-wide power-ratio-landscape
 
 power-ratio-wide:
 	$(MAKE) --no-print-directory FLOW_BLOCK=ddc_wide power-ratio
+
+power-ratio-landscape:
+	$(MAKE) --no-print-directory FLOW_BLOCK=ddc_landscape power-ratio
 
 # Checks run on every landing. Sign-off's bench, coverage and mutant checks take most of the
 # time, building the testbench for each, so the layout checks run beside them.
@@ -30,7 +33,8 @@ ci:
 	$(MAKE) -j6 ci-checks
 
 ci-checks: model-check ci-signoff ci-signoff-fast flow-ci equiv-ci ci-early ci-early-fast grade-design-check \
-        floorplan-check-test rtl-checks ci-signoff-wide ci-flow-wide ci-pin-table port-compare
+        floorplan-check-test rtl-checks ci-signoff-wide ci-flow-wide ci-pin-table port-compare ci-signoff-landscape \
+        ci-flow-landscape
 
 model-check: vectors-check
 	$(PYTHON_EXE) model/gen_sincos_table.py --check
@@ -63,6 +67,17 @@ ci-flow-wide:
 ci-early-block: $(FLOW_BUILD)/3_place.def
 	signoff run signoff/$(FLOW_BLOCK).toml --early $(FLOW_BUILD)/3_place.def --out $(BUILD)/signoff/early_$(FLOW_BLOCK)
 
+# The landscape derivative: its lock and configuration (its RTL and bench are the base design's),
+# and its flow through placement with the equivalence proof, the floorplan check and its twin,
+# and the early sign-off
+LANDSCAPE_SIGNOFF_CONFIG = signoff/ddc_landscape.toml
+
+ci-signoff-landscape:
+	signoff run $(LANDSCAPE_SIGNOFF_CONFIG) --only lock,design --out $(BUILD)/signoff/ci_landscape
+
+ci-flow-landscape:
+	$(MAKE) --no-print-directory FLOW_BLOCK=ddc_landscape flow-ci equiv-ci floorplan-check-test ci-early-block
+
 # The derivative's pin table against the base design's placed pins
 ci-pin-table: flow-ci
 	$(MAKE) --no-print-directory FLOW_BLOCK=ddc_wide pin-table-check
@@ -85,15 +100,15 @@ $(error RELEASE=1 compares with the committed record, so it cannot be given with
 endif
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
-# The two designs' layouts are built side by side. The views of each follow its ECO in a make
+# The three designs' layouts are built side by side. The views of each follow its ECO in a make
 # of their own: under -j a views make that starts beside the ECO takes the final stage's layout
 # and runs the stages that the ECO is running. The own checks run beside the sign-off command,
 # since they are mostly single-threaded simulations.
 signoff: layouts
-	$(MAKE) -j6 signoff-runs own-checks own-checks-wide
+	$(MAKE) -j6 signoff-runs own-checks own-checks-wide own-checks-landscape
 
 layouts:
-	$(MAKE) -j2 layout-base layout-wide
+	$(MAKE) -j3 layout-base layout-wide layout-landscape
 
 layout-base:
 	$(MAKE) --no-print-directory eco
@@ -103,12 +118,17 @@ layout-wide:
 	$(MAKE) --no-print-directory FLOW_BLOCK=ddc_wide eco
 	$(MAKE) --no-print-directory FLOW_BLOCK=ddc_wide views
 
-# Both grades sign off the base design's one layout, then the derivative signs off its own, one
+layout-landscape:
+	$(MAKE) --no-print-directory FLOW_BLOCK=ddc_landscape eco
+	$(MAKE) --no-print-directory FLOW_BLOCK=ddc_landscape views
+
+# Both grades sign off the base design's one layout, then each derivative signs off its own, one
 # run after the other.
 signoff-runs:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ddc
 	signoff run $(SIGNOFF_FAST_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ddc_fast
 	signoff run $(WIDE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ddc_wide
+	signoff run $(LANDSCAPE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ddc_landscape
 
 # Checks of a routed layout and their damaged twins, which an ECO's layout runs too, and the
 # twins of the placement-stage checks, which only the release's own placed layout has. A
@@ -130,6 +150,12 @@ own-checks-wide:
 	$(MAKE) --no-print-directory FLOW_BLOCK=ddc_wide layout-checks placement-checks pin-table-check
 	$(MAKE) --no-print-directory port-compare port-compare-bad
 
+# The landscape derivative's layout and placement checks with their twins, the spare table's among
+# them
+own-checks-landscape:
+	$(MAKE) --no-print-directory FLOW_BLOCK=ddc_landscape layout-checks placement-checks
+
 .PHONY: all ci ci-checks model-check ci-signoff ci-signoff-fast ci-early ci-early-fast grade-design-check signoff signoff-runs layout-checks \
         ci-signoff-wide ci-flow-wide ci-early-block ci-pin-table layouts layout-base layout-wide own-checks-wide power-ratio-wide \
-        placement-checks rtl-checks own-checks
+        placement-checks rtl-checks own-checks ci-signoff-landscape ci-flow-landscape layout-landscape own-checks-landscape \
+        power-ratio-landscape

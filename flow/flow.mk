@@ -19,7 +19,7 @@ DESIGN_FILE = design.json
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_SRAM = fakeram_256x64
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
-SDC_FILES = $(filter-out constraints/ddc_wide_%,$(sort $(wildcard constraints/*.sdc)))
+SDC_FILES = $(filter-out constraints/ddc_wide_% constraints/ddc_landscape_%,$(sort $(wildcard constraints/*.sdc)))
 SYNTH_SDC = constraints/ddc_flow.sdc
 FLOW_SDC = constraints/ddc_flow.sdc
 BLOCK_SETUP = $(FLOW_BLOCK_DIR)/setup.tcl
@@ -280,6 +280,36 @@ floorplan-check-test: $(FLOW_BUILD)/3_place.def
 	@grep '^FAULT' $(FLOW_TESTS)/check_flipped_macro.log
 	@echo "floorplan check failed on the flipped SRAM, as it must"
 
+# Spare table of the last layout: free spares 1 to 2% of placed cells, and every core point
+# outside the SRAM halos within SPARE_MAX_DISTANCE of a cluster (the base design's farthest point
+# is 32.6 um from one). It reads the layout as it stands and builds nothing.
+SPARE_MAX_DISTANCE = 33
+SPARE_CHECK_DIR = $(FLOW_TESTS)/spare_check
+spare_check = $(PYTHON_EXE) $(FLOW_LIB)/spare_check.py --def $(FLOW_BUILD)/$(VIEW_STAGE).def --table $(1) \
+    --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/$(SYNTH_SRAM).lef \
+    --sram $(SYNTH_SRAM) --halo 1.0 --row-height 0.27 --min-percent 1 --max-percent 2 --max-distance $(SPARE_MAX_DISTANCE) \
+    --report $(2)
+
+spare-check:
+	@mkdir -p $(SPARE_CHECK_DIR)
+	@$(call spare_check,$(FLOW_BUILD)/$(VIEW_STAGE)_spares.txt,$(SPARE_CHECK_DIR)/spare_check.txt)
+
+# The same on a copy of the table without the clusters between the SRAMs' halo edges, which must
+# fail on the distance
+spare-check-bad:
+	@mkdir -p $(SPARE_CHECK_DIR)
+	@$(PYTHON_EXE) tests/cases/spares_west_only.py --def $(FLOW_BUILD)/$(VIEW_STAGE).def \
+	    --table $(FLOW_BUILD)/$(VIEW_STAGE)_spares.txt --sram $(SYNTH_SRAM) --sram-width 16.72 --halo 1.0 \
+	    --out $(SPARE_CHECK_DIR)/west_only_spares.txt
+	@if $(call spare_check,$(SPARE_CHECK_DIR)/west_only_spares.txt,$(SPARE_CHECK_DIR)/west_only.txt) \
+	        > $(SPARE_CHECK_DIR)/west_only.log 2>&1; then \
+	    cat $(SPARE_CHECK_DIR)/west_only.log; echo "the spare check passed a table without the middle band's clusters"; exit 1; \
+	fi
+	@grep '^FAIL' $(SPARE_CHECK_DIR)/west_only.log
+	@grep -q '^FAIL core point .* from the nearest cluster' $(SPARE_CHECK_DIR)/west_only.log \
+	    || { echo "the spare check failed, but not on the distance"; exit 1; }
+	@echo "the spare check failed on the table without the middle band's clusters, as it must"
+
 # Hold buffers of the last layout by the class of path that they serve and the stage that added them
 hold-classes: $(FLOW_BUILD)/$(VIEW_STAGE).def
 	$(PYTHON_EXE) $(FLOW_LIB)/hold_classes.py $< --stage "Clock tree=$(FLOW_BUILD)/4_cts.def" \
@@ -353,4 +383,5 @@ flow-picture:
 	convert $(FLOW_BUILD)/layout.png -colors 64 $(FLOW_BUILD)/layout.png
 
 .PHONY: FORCE synth floorplan pdn place cts groute route finish eco views view-files flow-check floorplan-check flow-ci \
-        floorplan-check-test flow-early flow-picture hold-classes clock-report gate-timing xor-hold path-classes
+        floorplan-check-test flow-early flow-picture hold-classes clock-report gate-timing xor-hold path-classes \
+        spare-check spare-check-bad

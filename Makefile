@@ -76,7 +76,7 @@ ci-signoff-landscape:
 	signoff run $(LANDSCAPE_SIGNOFF_CONFIG) --only lock,design --out $(BUILD)/signoff/ci_landscape
 
 ci-flow-landscape:
-	$(MAKE) --no-print-directory FLOW_BLOCK=ddc_landscape flow-ci equiv-ci floorplan-check-test ci-early-block
+	$(MAKE) --no-print-directory FLOW_BLOCK=ddc_landscape flow-ci equiv-ci floorplan-check-test ci-early-block pin-table-check
 
 # The derivative's pin table against the base design's placed pins
 ci-pin-table: flow-ci
@@ -151,9 +151,9 @@ own-checks-wide:
 	$(MAKE) --no-print-directory port-compare port-compare-bad
 
 # The landscape derivative's layout and placement checks with their twins, the spare table's among
-# them
+# them, and its pin table
 own-checks-landscape:
-	$(MAKE) --no-print-directory FLOW_BLOCK=ddc_landscape layout-checks placement-checks
+	$(MAKE) --no-print-directory FLOW_BLOCK=ddc_landscape layout-checks placement-checks pin-table-check
 
 .PHONY: all ci ci-checks model-check ci-signoff ci-signoff-fast ci-early ci-early-fast grade-design-check signoff signoff-runs layout-checks \
         ci-signoff-wide ci-flow-wide ci-early-block ci-pin-table layouts layout-base layout-wide own-checks-wide power-ratio-wide \

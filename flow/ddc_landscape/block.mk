@@ -44,3 +44,19 @@ VIEW_INPUTS = $(FLOW_LIB)/rename_view.py
 
 # Checks
 FLOW_TESTS = $(BUILD)/tests/$(FLOW_BLOCK)
+
+# Pin table
+# The integration notes' table of the derivative's pins, written from its final layout. The pins
+# are fixed from the floorplan on, so the check holds the committed table to the final layout,
+# or to the placed layout where there is no final one (as in CI).
+PIN_TABLE = doc/ddc_landscape_pins.rst
+PIN_TABLE_DEF = $(FLOW_BUILD)/7_eco.def
+PIN_TABLE_CHECK_DEF = $(firstword $(wildcard $(PIN_TABLE_DEF)) $(FLOW_BUILD)/3_place.def)
+
+pin-table:
+	$(PYTHON_EXE) $(FLOW_LIB)/pin_table.py $(PIN_TABLE_DEF) --rst --out $(PIN_TABLE)
+
+pin-table-check:
+	$(PYTHON_EXE) $(FLOW_LIB)/pin_table.py $(PIN_TABLE_CHECK_DEF) --rst --check $(PIN_TABLE)
+
+.PHONY: pin-table pin-table-check

@@ -691,3 +691,97 @@ tool scripts named ``fakeram_256x64``, and the kit's memory model ORs writes, so
 design's macro and the project's models in ``tb/cells``; the documents say where the
 derivative departs from the base design's memories; each release run gains a second layout
 and a third configuration.
+
+Release 1.7
+===========
+
+Release 1.7 adds ``ddc_landscape``, release 1.5's design laid out in a landscape slot of die
+200.988 x 127.17 um with its SRAMs in a north and a south row, signed off with its own locked
+limits beside the base design and ``ddc_wide``. Its plan was given, with the requirements, the
+new limits and the released project, to one reviewer who had no part in it. The findings were
+checked against the project's files and the plan was corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Two makes would share one synthesis folder. Reusing the base design's
+       netlist points the derivative's make at ``build/synth/ddc.v``, whose
+       stamp each make recomputes from its own file lists, so in a clean build
+       both layouts would run synthesis into one folder, and a 941 ps
+       constraint would overwrite the 813.8 ps netlist. The base design's
+       constraint filter would also let the derivative's constraint file into
+       every base stamp.
+     - serious
+     - The derivative is synthesized from the base design's file list at
+       941 ps into ``build/synth_landscape``, with its own constraint file,
+       which the base design's filter leaves out.
+     - The release run's base and ``ddc_wide`` DEFs against runs 040 and 045;
+       ``make layouts`` from an empty build folder.
+   * - The derivative's power and Vt would go unmeasured: the plan listed only
+       the equivalence proof, scan shift and the reset run on its layout, and
+       ``ddc_wide`` at 941 ps read 9.0% SLVT and 26.84 mW against the base
+       design's 13.9% and 27.56 mW, so the base design's figures cannot stand
+       for it.
+     - serious
+     - The derivative's own checks include the Vt mix, the power ratios and
+       the three power reports, with their twins.
+     - ``make FLOW_BLOCK=ddc_landscape vt-mix power-ratio`` and the release
+       run.
+   * - No spare cells would reach the middle band. The spare script places
+       its grid west of the westmost SRAM and down the east band, and the
+       floorplan check forbids spares between the halos, which leaves 30
+       clusters and a middle band point 57.2 um from a cluster against
+       32.6 um in the base design.
+     - medium
+     - A block may give its own spare grid; the derivative's covers the
+       middle band and the pairs' channels too, and its floorplan check
+       allows spares there. The base design's and ``ddc_wide``'s spare sets
+       stay as released.
+     - ``make FLOW_BLOCK=ddc_landscape spare-check`` and its twin, which drops
+       the clusters between the SRAMs and fails at 57.1 um; the base DEF
+       against run 040.
+   * - The two-corner form of the output delay correction was asked for in the
+       derivative's layout stages, but at 941 ps sign-off reads the outputs
+       with far more slack than the router's extra 36 ps, and one value per
+       side cannot serve both corners.
+     - medium
+     - The derivative keeps the router's reading, as ``ddc_wide`` does, and the
+       run record gives the gap on its outputs.
+     - The derivative's path class report against sign-off.
+   * - CI was at its limit (18.7 minutes against the 20 minute aim), and a
+       third chain through floorplan, grid, placement, equivalence, early
+       sign-off and the floorplan check would compete under ``-j6``.
+     - medium
+     - The first landing measures CI with the derivative; if it runs over, CI
+       shares the rest.
+     - CI and the README's CI time.
+   * - Carriers 1 and 2's stripes are only partly level with their rows
+       (carrier 1's overlaps the north row by 12.5 um).
+     - minor
+     - The plan says partly level.
+     - The floorplan stage's report: 12.46 and 12.37 um.
+   * - In R0 and MY the south row's read data pins would sit 1 to 19 um above
+       the core's south edge, 25 to 43 um from the FIFO heads in the middle
+       band.
+     - minor
+     - The south row's pairs are flipped north-south (R180 and MX), so their
+       read data pins face the middle band.
+     - The derivative's floorplan check, which holds each SRAM's read data end
+       to the middle band; the SRAM read paths in sign-off.
+
+Checked and found sound by the reviewer: the die (25,559.64 um2, inside the goal and 8.67%
+under the base design's 27,985.67 um2), the margins (exactly 40 sites and 8 rows), the core
+(3,642 sites by 455 rows, 1.6009:1), the starting utilization (about 60%, cells on about 53%
+of the free area under the placement density of 0.62), the fit of the rows (north row at core
+y 79.65 to 121.65 um, south row 1.08 to 43.08 um, 36.6 um between them, each row 102.88 um
+wide, leaving a 92.8 um west part), the link fan-out (46.1 um against 77.3 um), the clock
+(195 to 236 um to the farthest SRAM clock pins against about 190 um), the limits file
+(identical to the base design's apart from the die area), the grid over the macros (M5 straps
+every 2.7 um crossing the 16.6 um M4 supply bars in either orientation), the pins (103 north
+pins need 19.8 um, 70 AXI pins 13.4 um of the 36.6 um east window, link pins within 20 um of
+mid-height), and the known-risk paths and scan stitching, which do not depend on the outline.

@@ -12,6 +12,77 @@ run 026 (release 1.2), run 029 (release 1.3), run 034 (release 1.4) and run 040 
 1.5), and run 045 (release 1.6, with the derivative ``ddc_wide``, which has views of its
 own: What changed in release 1.6).
 
+What changed in release 1.7
+===========================
+
+Release 1.7 adds a derivative, ``ddc_landscape``, for a chip whose floorplan gives the DDC a
+landscape slot. It is the base design, with the same RTL, eight ``fakeram_256x64``,
+constraints, register map, ID (0x0DDC0304) and scan ports, laid out again in a die of
+200.988 x 127.17 um, long side east-west. The base design and ``ddc_wide`` and their views are
+release 1.6's, unchanged.
+
+- The die is 200.988 x 127.17 um (25,559.6 um2), 8.7% smaller than the base design's. The
+  edges keep their roles: ``clk_dsp`` and the link port on the west edge around mid-height,
+  the AXI port on the east edge, and APB, frame strobe, resets and test on the north edge,
+  on the base design's layers (M4 west and east, M5 north). The south edge has no pins.
+- The pins are the derivative's own. The table below is written from the final layout by
+  ``flow/lib/pin_table.py`` (``make FLOW_BLOCK=ddc_landscape pin-table``), and the pin table
+  check holds it to the layout. The LEF gives every shape.
+- The orientations are those of the base design: N, and FN with the PHY to the east, which
+  moves the link and ``clk_dsp`` pins to the east edge at the same heights. The LEF says
+  SYMMETRY Y.
+- It is offered at 1.0625 GHz (941 ps) only, from the base design's functional and scan shift
+  constraints. Its views are named ``ddc_landscape``, so a chip can never mix them with
+  another design's:
+
+  ================================== ================================================
+   File                               Use
+  ================================== ================================================
+   ``ddc_landscape.gds``              layout; the eight SRAMs are empty
+                                      ``fakeram_256x64`` cells
+   ``ddc_landscape.lef``              abstract, SYMMETRY Y
+   ``ddc_landscape_ss.lib``,          timing models at SS and FF, 1.0625 GHz
+   ``ddc_landscape_ff.lib``
+   ``ddc_landscape.v``, ``.spef``     scan-inserted netlist (module
+                                      ``ddc_landscape``) and parasitics
+   ``ddc_landscape_func.sdc``,        functional and scan shift constraints
+   ``ddc_landscape_shift.sdc``
+   ``ddc_landscape_scan.def``,        scan chains (table below)
+   ``ddc_landscape_scan_chains.txt``
+   ``ddc_landscape_spares.txt``       1,056 free spare cells
+   ``ddc_landscape_views_check.rst``  the views read back against the routed layout
+  ================================== ================================================
+
+- The chip's IR drop budget takes 1.5 mW per SRAM, as for the base design.
+- The spare cells are 48 clusters of the base design's mix (Spare cells below), 1,056 cells,
+  on a grid that covers the middle band between the SRAM rows and each pair's channel as
+  well as the west part and the east band. No core point outside the SRAM halos is more than
+  15.5 um from a cluster, against 32.6 um in the base design (run 047).
+- The scan chains are the base design's in number, clocks and ports, but the layout stitches
+  them again, so their lengths, order and inversions are the derivative's own, and so are
+  its chain test patterns. The chain table below and ``ddc_landscape_scan_chains.txt`` give
+  them.
+- The derivative's figures are in the README's target table.
+
+Pins of ``ddc_landscape`` (run 046's layout):
+
+.. include:: ddc_landscape_pins.rst
+
+The scan chains of ``ddc_landscape`` (run 046's layout):
+
+======= ========= ======== =================== ===========
+ Chain   Clock     Length   scan_out polarity   Inverters
+======= ========= ======== =================== ===========
+ 0       clk_dsp   1634     same                16
+ 1       clk_dsp   1635     inverted            4
+ 2       clk_dsp   1635     inverted            4
+ 3       clk_dsp   1635     inverted            12
+ 4       clk_dsp   1635     inverted            2
+ 5       clk_dsp   1635     inverted            0
+ 6       clk_dsp   1635     inverted            2
+ 7       pclk      88       same                0
+======= ========= ======== =================== ===========
+
 What changed in release 1.6
 ===========================
 

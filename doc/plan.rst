@@ -707,6 +707,122 @@ word that takes the SRAM's old word. The locked testbench never reaches the last
 is the port comparison's directed set. The other twelve faults change files that both designs
 share and run once, on the base design.
 
+Landscape derivative
+====================
+
+``ddc_landscape`` is the base design for a second chip, whose floorplan gives
+the block a landscape slot: a die of 200.988 x 127.17 um (25,559.6 um2), long
+side east-west, 8.7% smaller than the base design's. Its RTL, file list
+(``design.json``), eight ``fakeram_256x64``, constraints, register map and ID
+are the base design's, and it is built and signed off at 1.0625 GHz only. The
+edges keep their roles. Its netlist is synthesized from the base design's file
+list against 941 ps, in a folder of its own, since the base design's netlist is
+built against 813.8 ps. The hand-off views are named ``ddc_landscape``.
+
+Outline
+-------
+
+With the base design's 2.16 um margins the core is 196.668 x 122.85 um, which
+is 3,642 sites by 455 rows, a 1.601:1 rectangle. The floorplan counts the scan
+netlist as the base design's floorplan does: 8,740 um2 of standard cells (every
+flop at its scan twin's area) and 5,618 um2 of SRAM, 59.4% of the core, against
+54.7% for the base design's netlist by the same count.
+
+Floorplan of the landscape derivative
+-------------------------------------
+
+A column of four SRAMs with their halos needs about 176 um, far more than the
+122.85 um core height, so the base design's two columns cannot stand. The
+SRAMs stand in two rows in the east part of the core instead, each carrier's
+two banks as a face-to-face pair: bank 0 in the west place with its pins facing
+east, bank 1 in the east place with its pins facing west, 14 um of channel
+between them. Carriers 0 and 1 stand against the core's north edge and
+carriers 3 and 2 against its south edge. The macro's read data pins lie in the
+lower 18.2 um of its pin edge, so the south row is flipped north-south (R180
+and MX), which the macro's X Y symmetry allows. Both rows' read data pins then
+face the middle band.
+
+======== ====== ====== ============ ==================== ======================
+ Carrier  Bank   Row    Orientation  Lower left (um)      Level with its stripe
+======== ====== ====== ============ ==================== ======================
+ 0        0      north  MY           95.948, 81.840       29.5 of 30.7 um
+ 0        1      north  R0           126.668, 81.840
+ 1        0      north  MY           145.388, 81.840      12.5 um
+ 1        1      north  R0           176.108, 81.840
+ 2        0      south  R180         145.388, 3.240       12.4 um
+ 2        1      south  MX           176.108, 3.240
+ 3        0      south  R180         95.948, 3.240        29.6 um
+ 3        1      south  MX           126.668, 3.240
+======== ====== ====== ============ ==================== ======================
+
+The widths follow from the macro (16.72 x 42.0 um) and the base design's
+channel, halo and east band. A pair is 16.72 + 14 + 16.72 = 47.44 um, and the
+two pairs of a row stand halo to halo, 2 um apart, with the 6 um east band
+beyond. The rows take 102.88 um of the width, which leaves a 92.79 um west part
+outside the halos. The north row's lower edge is on row 295 (core y 79.65 um),
+the highest that keeps its 1 um halo, and the south row's on row 4 (1.08 um),
+so the middle band between the rows is 36.57 um high, 34.57 um between the
+halos.
+
+================================ ==============================================
+ Region                           Contents
+================================ ==============================================
+ West edge, mid-height            link pins and ``clk_dsp``; link port registers
+ West part, 92.8 um               four stripes of 30.7 um, carrier 0 at the
+                                  north, each flowing west to east as in the
+                                  base design
+ North row                        carriers 0 (west) and 1 (east), two pairs
+ South row                        carriers 3 (west) and 2 (east), two pairs,
+                                  flipped north-south
+ Channel of each pair             that carrier's pairing, read pipeline and FIFO
+ Middle band, 36.6 um             slot arbiter and FIFO heads, running east to
+                                  the AXI port
+ East band, 6 um                  skid buffer and AXI port registers; AXI pins
+                                  level with the middle band
+ North-west                       APB, frame strobe, reset and test pins above
+                                  the west part; bridge and register file
+================================ ==============================================
+
+Carriers 0 and 3 take the west pairs because their stripes lie level with
+their rows, so their write data runs straight east into the pair's channel.
+Carriers 1 and 2's stripes, only partly level with the rows, border the middle
+band, along which their write data runs east to the east pairs without
+crossing a macro. The macros obstruct M1 to M4 only, so M5 to M7 cross them.
+
+The pins are the derivative's own, placed by the pin placer inside each edge's
+region: ``clk_dsp`` at mid-height on the west edge and the link port within
+20 um of it, the AXI port on the east edge level with the middle band
+(46.24 to 80.81 um), and APB, frame strobe, resets, scan and ``test_mode`` on
+the north edge above the west part (0 to 94.95 um). The layers are the base
+design's. The integration notes give the pin table. The power grid keeps the
+base design's layers, widths and pitches, laid out again for the outline, and
+the M5 straps cross the standing SRAMs to their M4 supply pins in either
+orientation.
+
+Spare clusters cover every free area of the core on a grid of its own about
+24 um apart: the west part (4 x 6 clusters), the middle band (5 x 2), the east
+band (6) and the channel of each pair (2 each), 48 clusters of 22 cells. No
+core point outside the SRAM halos is farther than 15.5 um from a cluster at
+placement, against 32.6 um in the base design. A grid over the west part and
+the east band alone, as the base design's, would leave a point of the middle
+band 57 um from the nearest cluster.
+
+The clock tree follows the base design's plan: LVT buffers, the skew bound of
+the port register window, and SRAM clocks tapped ahead of the flops that drive
+them, so that the SRAM inputs need no hold buffers.
+
+Verification of the landscape derivative
+----------------------------------------
+
+The derivative's function, testbench and planted faults are the base design's,
+so ``signoff/ddc_landscape.toml`` plants no faults of its own, and the
+design's 18 faults run in ``signoff/ddc.toml``. On its own layout sign-off
+checks the netlist against the RTL, timing in both modes at both corners,
+the grid, IR drop, DRC and LVS, and the project's own checks run the scan
+shift through every chain, the four-state reset run, the SLVT share, the idle
+and partial power ratios with the three power reports, the views check at SS
+and FF, the spare table and the floorplan check, each with its damaged twin.
+
 Verification
 ============
 

@@ -29,6 +29,21 @@ ddc_fast,setup_slack_ns,0.015456
 ddc_fast,synth_cells,53640
 ddc_fast,timed_endpoints,47754
 ddc_fast,wire_length_um,260855
+ddc_landscape,bench_output_msps,491.59
+ddc_landscape,bench_throttled_output_msps,265.67
+ddc_landscape,cell_area_um2,9195.99
+ddc_landscape,core_area_um2,24160.7
+ddc_landscape,die_area_um2,25559.6
+ddc_landscape,excepted_endpoints,1652
+ddc_landscape,exceptions,8
+ddc_landscape,hold_slack_ns,0.006052
+ddc_landscape,max_delays_ns,10.941
+ddc_landscape,period_ns,0.941
+ddc_landscape,power_mw,40.8359
+ddc_landscape,setup_slack_ns,0.032268
+ddc_landscape,synth_cells,52171
+ddc_landscape,timed_endpoints,47754
+ddc_landscape,wire_length_um,253574
 ddc_wide,bench_output_msps,491.59
 ddc_wide,bench_throttled_output_msps,265.67
 ddc_wide,cell_area_um2,9506.52

@@ -75,8 +75,10 @@ LANDSCAPE_SIGNOFF_CONFIG = signoff/ddc_landscape.toml
 ci-signoff-landscape:
 	signoff run $(LANDSCAPE_SIGNOFF_CONFIG) --only lock,design --out $(BUILD)/signoff/ci_landscape
 
+# The pin table check reads the placed DEF, which the first make builds.
 ci-flow-landscape:
-	$(MAKE) --no-print-directory FLOW_BLOCK=ddc_landscape flow-ci equiv-ci floorplan-check-test ci-early-block pin-table-check
+	$(MAKE) --no-print-directory FLOW_BLOCK=ddc_landscape flow-ci equiv-ci floorplan-check-test ci-early-block
+	$(MAKE) --no-print-directory FLOW_BLOCK=ddc_landscape pin-table-check
 
 # The derivative's pin table against the base design's placed pins
 ci-pin-table: flow-ci

@@ -17,7 +17,7 @@ SIGNOFF_CONFIG = signoff/ddc.toml
 # The 1.2288 GHz grade: the same layout, its own limits, design file and functional constraints
 SIGNOFF_FAST_CONFIG = signoff/ddc_fast.toml
 
-# Hand-off of both designs: layout views and the power reports of idle, one-carrier and full load
+# Hand-off of the three designs: layout views and the power reports of idle, one-carrier and full load
 all: layouts
 	$(MAKE) -j4 power-ratio power-ratio-fast power-ratio-wide power-ratio-landscape
 

@@ -94,4 +94,11 @@ equiv-ci-bad: place
 	fi
 	@echo "equivalence: the changed netlist failed, as it must"
 
-.PHONY: equiv-ci equiv-ci-bad
+# The same proof and its twin on the final layout's netlist, in a folder of their own
+equiv-final:
+	@$(MAKE) --no-print-directory equiv-ci EQUIV_STAGE=$(VIEW_STAGE) EQUIV_DIR=$(EQUIV_DIR)_final
+
+equiv-final-bad:
+	@$(MAKE) --no-print-directory equiv-ci-bad EQUIV_STAGE=$(VIEW_STAGE) EQUIV_DIR=$(EQUIV_DIR)_final
+
+.PHONY: equiv-ci equiv-ci-bad equiv-final equiv-final-bad

@@ -29,7 +29,7 @@ SCAN_TRACE_DIR = $(BUILD)/dft/$(FLOW_BLOCK)/scan_chains
 POWER_PERIOD_NS = $(call grade_period_ns,$(DESIGN_FILE))
 RESET_X_PERIOD_NS = $(call grade_period_ns,$(DESIGN_FILE))
 LAYOUT_CHECKS = scan-shift reset-x vt-mix power-ratio scan-shift-bad reset-x-bad views-check-bad scan-chains-bad \
-    spare-check spare-check-bad
+    spare-check spare-check-bad equiv-final equiv-final-bad
 
 # Views
 # One grade, 1.0625 GHz, timed from the base design's views constraints, under the derivative's

@@ -9,8 +9,9 @@ registers (Riverview DDC: ports and registers) and the plan (Riverview DDC: the 
 Every figure here names the run that gave it. The runs are listed in ``runs/runs.csv``
 with their commits. The release runs are run 010 (release 1.0), run 012 (release 1.1),
 run 026 (release 1.2), run 029 (release 1.3), run 034 (release 1.4) and run 040 (release
-1.5), and run 045 (release 1.6, with the derivative ``ddc_wide``, which has views of its
-own: What changed in release 1.6).
+1.5), run 045 (release 1.6, with the derivative ``ddc_wide``, which has views of its
+own: What changed in release 1.6) and run 048 (release 1.7, with the derivative
+``ddc_landscape``: What changed in release 1.7).
 
 What changed in release 1.7
 ===========================

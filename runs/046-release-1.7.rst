@@ -5,7 +5,8 @@ Runs 046 to 048: release 1.7, the landscape derivative
 Release 1.7 adds ``ddc_landscape``, the base design laid out in a landscape slot of
 200.988 x 127.17 um, beside the base design and ``ddc_wide``, which stay as released in 1.6.
 Run 046 was the derivative's first and only layout, run 047 signed it off with ``--record``
-and ran its own checks, and run 048 is the release run.
+and ran its own checks, and run 048 is the release run, which gave SIGNOFF PASS with ``--release`` on all four
+configurations.
 
 Shared scripts and the released layouts
 =======================================
@@ -137,6 +138,33 @@ with the timer set to read as sign-off does and once with the router's own readi
 
 The router's worst output, ``link_resync`` at +37.9 ps, stays above the 30 ps repair margin,
 so the repair never acted on an output.
+
+Run 048: the release run
+========================
+
+In a fresh clone with an empty build folder (a copy of the lock beside it), ``make
+layout-base``, ``layout-wide`` and ``layout-landscape`` built the three layouts at commit
+d1d2e6d, the first two beside CI. The final DEFs were byte-identical to the working build's::
+
+    a977190a6c82e718a53fee391ccd3baa  build/flow/ddc/7_eco.def             (run 040)
+    eda2684844065211dc139fb8cf5adaea  build/flow/ddc_wide/7_eco.def        (runs 042, 045)
+    5ebb0af32fe38c00f9e20ecf6af40678  build/flow/ddc_landscape/7_eco.def   (run 046)
+
+The clone was then brought to commit ebc1c2d, which changes no stage input, and ``make
+signoff RELEASE=1`` found every layout stage up to date (no ``changed:`` line) and gave::
+
+    SIGNOFF PASS ddc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ddc_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ddc_wide: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ddc_landscape: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with faults 18 of 18 on ``signoff/ddc.toml`` and 9 of 9 on ``signoff/ddc_wide.toml``, and the
+record check 17 of 17 on each, the derivative's figures equal to run 047's.
+
+The three designs' own checks passed beside it, and every twin failed as it must (38 lines),
+the equivalence proof of the landscape derivative's final netlist among them (43 s). make
+exited 0 after 226 minutes. A first start of the same run at commit fa936ae was stopped
+after five minutes to add that proof to the derivative's own checks.
 
 Not checked or left open
 ========================

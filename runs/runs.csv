@@ -46,3 +46,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 045,2026-12-27,148c92a,7_eco,28.8,0.0,6.0,0,0,9506.5,58949,release 1.6: fresh clone with an empty build folder; make layouts begun at 6bc661e and finished at c529df8 (views after each ECO); make signoff RELEASE=1 at 148c92a (record and documents only added) with every layout stage up to date; SIGNOFF PASS with --release on signoff/ddc.toml (30 passed; faults 18 of 18; record 17 of 17) and signoff/ddc_fast.toml (29 passed; record 17 of 17) and signoff/ddc_wide.toml (30 passed; faults 9 of 9; record 17 of 17); figures here are the derivative's; final DEFs byte-identical to runs 040 (base) and 042 (derivative); own checks and twins as they must be; no changed: or mv error lines; make exit 0 after 163 minutes
 046,2026-12-27,d1d2e6d,7_eco,32.3,0.0,6.1,0,0,9196.0,56548,ddc_landscape first layout at 941 ps with ddc_wide's repair margins; floorplan count 59.4%; first global route overflow 337 tracks cleared by the reroute; flow +28.0 ps after recovery; sign-off figures from run 047; every goal met; kept; base and ddc_wide DEFs rebuilt byte-identical to runs 040 and 045 after the spare script change
 047,2026-12-27,d1d2e6d,7_eco,32.3,0.0,6.1,0,0,9196.0,56548,signoff run signoff/ddc_landscape.toml --record on run 046's build: SIGNOFF PASS (28 passed; no faults of its own); hold +20.6 ps at SS; shift +3.25 ns; port skew 17.6 ps; IR 0.38%/0.32% (estimate); full load 26.83 mW with idle 6.49% and partial 18.82%; SLVT 9.30%; 1056 spares 1.87% farthest 15.5 um; own checks and twins as they must be; 48 minutes
+048,2026-12-27,ebc1c2d,7_eco,32.3,0.0,6.1,0,0,9196.0,56548,release 1.7: fresh clone with an empty build folder; the three layouts built at d1d2e6d; make signoff RELEASE=1 at ebc1c2d (no stage input changed) with every layout stage up to date; SIGNOFF PASS with --release on signoff/ddc.toml (30 passed; faults 18 of 18; record 17 of 17) and signoff/ddc_fast.toml (29 passed; record 17 of 17) and signoff/ddc_wide.toml (30 passed; faults 9 of 9; record 17 of 17) and signoff/ddc_landscape.toml (29 passed; record 17 of 17); figures here are ddc_landscape's; final DEFs byte-identical to runs 040 and 042 and 046; own checks and twins as they must be; no changed: or mv error lines; make exit 0 after 226 minutes

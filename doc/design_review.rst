@@ -616,7 +616,7 @@ side. The findings were checked against the project's files and the plan was cor
    * - A drain counted in words moves releases and LATE. A four-pair slot
        released at r, TREADY high, the next release point at r + 2: the base
        design reads at r to r + 3, so ``read_drained`` is false at r + 2, LATE
-       is set and the release falls at r + 3. A read side that counts words
+       is set and the release falls at r + 4. A read side that counts words
        has read both words by r + 2 and releases there.
      - serious
      - The base design's read counter in pairs and ``read_drained`` time the

@@ -164,8 +164,8 @@ in the SETUP cycle, or in the first ACCESS cycle if it missed SETUP, so
 ``apb_penable`` is not read. PREADY comes from a flop that is held low while
 the pclk reset copy is asserted, which lasts until 2 or 3 pclk cycles after
 ``presetn`` rises, depending on where in the cycle it rises. An access that
-starts in the first cycle after ``presetn`` rises therefore waits at least 2
-cycles. The APB master is expected to be reset by ``presetn`` too. An access
+starts in the first cycle after ``presetn`` rises therefore waits 2 or 3
+cycles at ID and BRIDGE_STATUS, and at most 8 at a clk_dsp register. The APB master is expected to be reset by ``presetn`` too. An access
 that it keeps presenting through the reset is taken again as a new access
 once the reset copy ends.
 
@@ -201,8 +201,9 @@ other. They can meet the hardware in these places, with these outcomes:
  dropped pair sets it
  CTRL write of 0 while a released      The slot is sent to its TLAST beat. The
  slot is being sent                    front end stops at once.
- CTRL write of 1 while the previous    The front end clears and restarts. The read
- slot is still being sent              side finishes the old slot first.
+ CTRL write of 1 after a disable,      The front end clears and restarts. The read
+ while the previous slot is still      side finishes the old slot first.
+ being sent
  NCO_FREQ write during a sample        The new step applies from the next phase
                                        step after the write, which the bench only
                                        does while link_valid is low.
@@ -234,3 +235,6 @@ Each reset is asserted low for at least 4 pclk cycles (40 ns), with both
 clocks running. The first APB access may start in the first pclk cycle after
 ``presetn`` rises, and waits until the reset copy has ended. Link samples and
 the strobe are ignored while clk_dsp is in reset, and TVALID is low.
+TVALID falls in the cycle in which ``link_resync`` rises, 6 clk_dsp cycles
+after ``dsp_rst_n`` falls. Beats before that are normal transfers, and a slot
+cut by the reset has no TLAST beat.

@@ -200,7 +200,8 @@ Rates
 ============== =============== =================== ===================
 
 The first output sample after an enable is the HB2 output for its input
-index 1, which depends on link samples 0 to 4R - 1. The output sequence is
+index 1, which is formed when link sample 4R - 1 is taken and depends on
+samples 0 to 4R - 4. The output sequence is
 taken from the start, with no samples skipped for filter settling. The front
 end has a fixed latency of 24 cycles from a sample at the carrier's input
 register to its output sample at the slot buffer, or 25 from the link pin,
@@ -286,8 +287,16 @@ the word in r + 1 straight into the carrier's 4-word output FIFO, the FIFO
 head passes the arbiter into the AXI port register at the end of r + 2, and
 TVALID is high in r + 3. This holds whenever TREADY is high, no other
 carrier's slot is being sent, and the carrier's previous slot has been read
-from its bank (otherwise the release is deferred, see Status counts below). The requirement is at most 5 cycles, so there
-are two cycles of margin, and no other register may be put on this path.
+from its bank (otherwise the release is deferred, see Status counts below).
+The requirement is at most 5 cycles, so there are two cycles of margin, and
+no other register may be put on this path.
+
+The block issues a read in cycle t + 1, while words of the slot are left, if
+the FIFO's entries at the start of cycle t and the reads issued in cycles
+t - 1 and t are fewer than four together. The arbiter moves the granted
+carrier's FIFO head on in every cycle in which the skid register is empty,
+into the port register when that is free or being accepted, and into the skid
+register otherwise.
 
 Output arbiter
 --------------
@@ -313,8 +322,9 @@ from release 1.1.
   slot's last read is issued, and then happens as above, with r taken as that
   cycle. With TREADY high, the deferred slot's first beat follows the old
   slot's TLAST beat in the next cycle. A second release point that comes
-  while one is deferred merges with it and sets LATE again. A new strobe does
-  not cancel a deferred release.
+  while one is deferred merges with it and sets LATE again. A release point
+  in the cycle in which a deferred release happens joins that release and
+  does not set LATE. A new strobe does not cancel a deferred release.
 - OVERFLOW: the second sample of a pair arrives while the write bank already
   holds 256 words. Both samples of the pair are dropped. The first sample of
   a pair is always taken into the pairing register, so at SLOT_PERIOD = 512
@@ -336,13 +346,14 @@ Enable and disable
 Setting ENABLE clears the carrier's front end over 4 cycles with its clock
 gates open, takes DECIM, and then accepts samples. If ENABLE first reads 1 at
 the carrier in cycle t, DECIM is taken in t, the clear runs in t + 1 to t + 4,
-and the first sample taken is the first valid one in t + 5 or later. The
-clear resets the state that a sample reads: the NCO accumulator, the
-integrators, the decimation phase and comb history, the halfband delay lines
-(which read as zero until filled), the pairing register and the write
-address. The write bank is not swapped by an enable, so writes after an
-enable go to the bank that holds no released slot, while a slot released
-before the disable is still being read from the other.
+and the first sample taken is the first valid one in t + 5 or later. A
+write of 1 while ENABLE is already 1 changes nothing. The clear resets the
+state that a sample reads: the NCO accumulator, the integrators, the
+decimation phase and comb history, the halfband delay lines (which read as
+zero until filled), the pairing register and the write address. The write
+bank is not swapped by an enable, so writes after an enable go to the bank
+that holds no released slot, while a slot released before the disable is
+still being read from the other.
 Pipeline registers that nothing reads before a new sample passes are left as
 they are.
 
@@ -625,7 +636,7 @@ in r and r + 1, find no room for two more beats until r + 4, and let TVALID
 fall in r + 7. A
 four-pair slot released at r with the next release point at r + 2: the base
 design is still reading at r + 2, so LATE is set and the release falls at
-r + 3, while a drain counted in words would release at r + 2. Both would
+r + 4, while a drain counted in words would release at r + 2. Both would
 change TVALID, TLAST, LATE and the slots' contents.
 
 The shared port
